@@ -1,0 +1,379 @@
+=====================================
+Oderzo-DFE Specification
+=====================================
+
+1. Design
+=========
+
+Oderzo-DFE equalizes one 112G PAM4 receive lane of a 51.2 Tb/s switch. It
+takes a vector of 64 ADC samples of 7 bits in every core cycle from the ADC
+deserializer, applies a feed-forward equalizer (FFE), subtracts four floating
+decision-feedback taps that cancel far reflections, and resolves a speculative
+first-tap DFE across all 64 symbols. It returns 64 Gray-coded PAM4 decisions
+in every cycle to the FEC/PCS receive path. Sign-sign LMS adapts the FFE
+coefficients, the first-tap weight and the four floating-tap weights, and a
+delay search moves idle floating taps onto the strongest reflections.
+
+The block runs at the line rate of 53.125 GBd with 64 symbols a cycle, so the
+core clock is 830.08 MHz (1204.7 ps). It accepts one vector in every cycle and
+never stalls. The input-to-decision latency is 6 cycles.
+
+The block is hardened on ASAP7 as 16 identical ``dfe_tile`` partitions of four
+lanes each and the top level ``dfe_top``, which holds the decision spine, the
+LMS accumulators, the delay search with its two SRAMs, the AXI4-Lite register
+bank and the port registers.
+
+Lane ``k`` of a vector is the k-th symbol in time order, and lane 63 is followed
+by lane 0 of the next vector. In this document ``x[n]`` is the sample of symbol
+``n = 64 m + k`` (vector ``m``, lane ``k``), and ``d[n]`` its decision.
+
+2. Clocks, Modes and Resets
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clock pins. Both clocks are created at their pins, have
+coincident rising edges and are timed together. The clocks are listed in the
+following table.
+
+=========  ==============  =======================  ==========  ============================================
+SDC clock  Port            Mode ``func``            Mode shift  Contents
+=========  ==============  =======================  ==========  ============================================
+core       ``clk``         1204.7 ps (830.08 MHz)   10 ns       tiles, spine, LMS, search, port registers
+axi        ``s_axi_aclk``  2409.4 ps (415.04 MHz)   10 ns       AXI4-Lite slave, configuration, start values
+=========  ==============  =======================  ==========  ============================================
+
+The ``axi`` clock is the core clock divided by two outside the block and
+delivered phase aligned, so every rising ``axi`` edge coincides with a rising
+core edge (an *axi edge*). Integration holds the ``s_axi_aclk`` pin within
+30 ps of the ``clk`` pin. Every crossing between the clocks is a timed
+single-cycle path on the nearest edge pair. There are no asynchronous clocks
+and no synchronizers.
+
+2.2 Modes
+---------
+
+Mode ``func`` is the functional mode. Mode ``shift`` drives both clocks at
+100 MHz with ``scan_en`` high. There is no capture-mode timing requirement.
+
+2.3 Core reset
+--------------
+
+``rst_n`` is active low and synchronous to the core clock. It passes a
+registered reset tree of three stages, listed in the following table. A
+register "is reset at edge e" when its reset stage holds 0 just before edge e.
+
+==================  ======================  ==============================  ==========================================
+Stage               Register                Input                           Resets
+==================  ======================  ==============================  ==========================================
+1 (south band)      ``reset_south_n``       ``rst_n``                       nothing directly
+2 (top)             ``reset_top_n``         ``reset_south_n``               every core register of the top
+3 (tile)            ``reset_tile_n``        ``reset_top_n`` (tile pin)      every reset register of a tile
+==================  ======================  ==============================  ==========================================
+
+The top keeps its own copy of stage 3 (``reset_tile_copy_n``) with the same
+timing. If ``rst_n`` is sampled low at edge R and high again at edge U, the top
+is reset at edges R+2 to U+1 and the tiles at edges R+3 to U+2.
+
+The core reset returns the live weights and delays to their start values
+(section 5.6), clears the LMS accumulators, hold and discard counters and
+pending writes, stops the delay search and clears its results, clears the
+block counter, the decision history, ``decision_q`` and the valid chains, and
+drives ``decision_valid`` and ``decision_data`` to 0. It does not touch the
+``axi`` domain.
+
+The core-in-reset flag is the OR of the three stages being low:
+``core_in_reset = !reset_south_n | !reset_top_n | !reset_tile_copy_n``, taken
+from the stage registers. It is 1 from the edge after ``rst_n`` is first
+sampled low to the edge after the tiles' last reset edge, and at least three
+core cycles long, so every axi edge inside a reset sees it.
+
+2.4 AXI reset
+-------------
+
+``s_axi_aresetn`` is active low and synchronous to ``axi``. At every axi edge
+at which it is sampled low, the AXI4-Lite slave, the configuration registers
+and the start values return to their defaults (interface specification,
+register map). The core datapath keeps running through an AXI-only reset with
+the default configuration from the edge after. Live weights, live delays,
+pending writes, the search and its results are core state, which an AXI-only
+reset leaves alone.
+
+3. Datapath
+===========
+
+3.1 FFE
+-------
+
+With ``T = FFE_TAPS`` (6 in this release) and coefficient codes ``c[k]``
+(8-bit signed, 6 fractional bits), the FFE sum of symbol ``n`` is
+
+    ``S[n] = sum over k = 0 .. T-1 of c[k] * x[n-k]``
+
+in units of 2^-6. It is rounded to the nearest integer with ties away from
+zero, ``R = (S + 32) >> 6`` for ``S >= 0`` and ``R = -((32 - S) >> 6)`` for
+``S < 0``, and saturated to 9 bits, ``y[n] = min(max(R, -256), 255)``.
+
+The top forms a 71-sample array from lanes 57 to 63 of the previous vector
+followed by lanes 0 to 63 of the current one. Tile ``j`` receives the ``T+3``
+consecutive samples ``x[64 m + 4 j - T + 1 + i]``, ``i = 0 .. T+2``, so tiles 0
+and 1 take samples of the previous vector.
+
+3.2 Floating taps
+-----------------
+
+Tap ``t`` (0 to 3) has a delay ``D[t]`` of 192 to 447 UI and an 8-bit signed
+weight code ``w[t]``. Its term is ``w[t] * level(d[n - D[t]])``, where
+``level(q) = 2 q - 3`` maps the decision index 0 to 3 onto the levels -3, -1,
++1 and +3. The equalized sample is
+
+    ``z[n] = y[n] - sum over t of w[t] * level(d[n - D[t]])``
+
+kept at full precision (13 bits signed, range -1792 to +1792). It never
+saturates.
+
+3.3 Speculative slicing and resolution
+--------------------------------------
+
+For each candidate index ``p`` (0 to 3) of the previous decision, with the
+first-tap weight code ``h`` (8-bit signed) and thresholds ``th[0..2]`` (10-bit
+signed), the candidate decision index is the number of thresholds that
+``u = z[n] - h * level(p)`` reaches:
+
+    ``cand[n][p] = (u >= th[0]) + (u >= th[1]) + (u >= th[2])``
+
+The resolved decision is ``d[n] = cand[n][d[n-1]]``. The chain runs across all
+64 lanes, and lane 0 takes lane 63 of the previous vector. After a core reset
+the chain starts from index 0, and the candidates of every vector that is not
+valid in the tiles (section 4.3) are 0.
+
+3.4 Gray output
+---------------
+
+Lane ``k`` of ``decision_data`` is bits ``2k+1:2k``. Decision indexes 0, 1, 2
+and 3 (levels -3, -1, +1, +3) are sent as 00, 01, 11 and 10.
+
+3.5 Error sign
+--------------
+
+With the data level ``L`` (10-bit signed) the error of symbol ``n`` is
+
+    ``e[n] = z[n] - h * level(d[n-1]) - L * level(d[n])``
+
+using the same ``h`` and ``L`` that sliced the symbol. The error sign bit is 1
+when ``e[n] < 0``. In sign arithmetic below, ``sgn(v)`` is +1 for ``v >= 0``
+and -1 otherwise.
+
+3.6 Sign-sign LMS
+-----------------
+
+Every adapted weight is held as a 16-bit signed word with 8 fractional bits.
+The datapath uses its upper byte as the 8-bit code. The adapted weights are
+the ``T`` FFE coefficients, the first-tap weight and the four floating-tap
+weights, with regressors listed in the following table.
+
+=================  =============================  ===============
+Weight             Regressor ``r[n]``             Direction
+=================  =============================  ===============
+FFE ``c[k]``       ``x[n-k]``                     -1
+First tap ``h``    ``level(d[n-1])``              +1
+Floating ``w[t]``  ``level(d[n - D[t]])``         +1
+=================  =============================  ===============
+
+For each weight the block sum is ``A = sum of sgn(e[n]) * sgn(r[n])`` over the
+symbols counted in the block (section 5). At the block boundary a weight
+whose group is enabled moves by ``direction * sgn(A) * step`` (no move for
+``A = 0``) and saturates to -32768 .. 32767. The step is ``LMS_STEP`` field
+``ffe`` for FFE coefficients and field ``dfe`` for the first-tap and floating
+weights, in units of 2^-8 of a code.
+
+4. Pipeline
+===========
+
+4.1 Stages
+----------
+
+Edge ``t`` is the edge at which a vector is captured in ``sample_q``. The
+stages of that vector are listed in the following table.
+
+=====  ===========================  ========  ===========================================================
+Edge   Register                     Level     Logic before the register
+=====  ===========================  ========  ===========================================================
+t      ``sample_q``                 top       input buffer
+t+1    ``sample_in_q``              tile      wire from the west band
+t+2    FFE carry-save               tile      partial products and compression
+t+3    ``ffe_q``                    tile      carry-propagate add, rounding, saturation
+t+4    ``cand_q``                   tile      floating terms, four candidates, three comparisons each
+t+5    ``decision_q``               top       prefix resolution, carry from lane 63
+t+6    ``decision_data``            top       Gray coding
+t+6    ``resolved_q``               tile      wire from the spine
+t+7    ``error_sign``, ``lms_partial``  tile  error sign, partial sums over four lanes
+t+8    LMS accumulators, capture    top       sum over 16 tiles
+=====  ===========================  ========  ===========================================================
+
+The latency from the sample pins to the decision pins is 6 cycles, against a
+limit of 9.
+
+4.2 Floating-tap loop
+---------------------
+
+The loop is ``cand_q`` (edge t+4) to ``decision_q`` (t+5) to
+``tap_decision_q`` (tile input, t+6 for this vector, which is edge t'+3 of the
+vector t' = t+3) and back to ``cand_q`` (t'+4). It holds exactly three
+registers. ``tap_decision_q`` of vector ``t`` is loaded at edge t+3 from the
+decision history after edge t+2, whose newest entry is ``decision_q`` of vector
+t-3. A tap with delay D therefore corrects lane i of vector m with the
+decision of symbol ``64 m + i - D``, which lies in vectors m-3 to m-7. The
+spine keeps five vectors of history (``decision_q`` and four older copies) and
+each rotator selects a 64-symbol window at offset ``D - 192`` (0 to 255).
+
+4.3 Valid chains
+----------------
+
+The top's valid chain marks vectors from ``sample_q`` to ``decision_valid``:
+its first stage loads 1 at every edge, every stage is cleared at every top
+reset edge, and ``decision_valid`` is its last stage. The first valid vector
+after a reset released at edge U is the one captured at edge U+2, and its
+decisions leave at edge U+8.
+
+Each tile has its own valid chain from ``sample_in_q`` (edge t+1) to its
+outputs (t+7), built the same way with the tile's reset. The tile forces
+``cand_q``, ``error_sign`` and ``lms_partial`` to 0 for a vector that is not
+valid in the tile. Without a reset in flight both chains mark the same
+vectors.
+
+4.4 When a new value takes effect
+---------------------------------
+
+Weights and delays change only at block boundaries, configuration registers
+at axi edges. A vector captured at edge ``t`` uses the values listed in the
+following table, where "after edge e" means the value held between edges e
+and e+1.
+
+====================================================  ==========================
+Value                                                 Used by vector t
+====================================================  ==========================
+FFE coefficient codes                                 live after edge t-1
+First-tap weight, floating weights, floating delays   live after edge t
+Thresholds, data level                                configuration after edge t
+``h`` and ``L`` in the error of the vector            the same values as above
+====================================================  ==========================
+
+A weight updated at boundary b therefore first affects the FFE of the vector
+captured at b+1, and the slicing of the vector captured at b. A threshold
+written at axi edge E first affects the vector captured at E.
+
+5. LMS Blocks
+=============
+
+5.1 Block counter
+-----------------
+
+A 4-bit block counter in the core domain counts every edge and is cleared at
+top reset edges. A block boundary is an edge at which the counter holds 15
+before the edge, so it wraps to 0. After a reset released at edge U, the
+first boundary is edge U+17.
+
+5.2 Accumulation
+----------------
+
+The partial sums of the vector captured at edge t reach the accumulators at
+edge t+8. The update at boundary b uses the contributions arriving at edges
+b-15 to b, that is of the vectors captured at edges b-23 to b-8. A vector not
+valid in its tile contributes 0. The accumulators are cleared at each
+boundary.
+
+5.3 Update order at a boundary
+------------------------------
+
+At each boundary, for each weight, the first applicable rule holds:
+
+1. A software write to the weight is pending: the weight takes the written
+   value.
+2. The weight's floating tap changes delay at this boundary (software delay
+   write or search move): the weight becomes 0.
+3. The weight's group is enabled (``CTRL``, as held before the boundary): the
+   LMS update of section 3.6.
+4. The weight keeps its value.
+
+For each floating delay, a pending software write wins over a search move of
+the same tap.
+
+5.4 Discard after a delay change
+--------------------------------
+
+When tap t changes delay at boundary b, the vectors captured up to edge b-1
+were sliced with the old delay. Their contributions to tap t's accumulator,
+which arrive at edges b+1 to b+7, are discarded. The other weights'
+contributions are kept.
+
+5.5 Hold after a delay change
+-----------------------------
+
+When tap t changes delay at boundary b, its hold counter is loaded with
+``SEARCH_HOLD``. At every later boundary a non-zero hold counter counts down
+by one. A tap with a non-zero hold counter is never idle.
+
+5.6 Start values and software writes
+------------------------------------
+
+Each weight and delay register has a start value in the ``axi`` domain and a
+live value in the core domain. A write stores the start value at the axi edge
+of the handshake (E), and sets the pending write in the core domain at edge
+E+1. The pending value is applied at the first boundary at or after edge E+2.
+A later write before that boundary replaces it. While the core is in reset,
+the live values follow the start values at every top reset edge.
+
+6. Delay Search
+===============
+
+6.1 Schedule
+------------
+
+A search starts at a block boundary b0, either the first boundary at or after
+edge E+2 for a ``SEARCH_CTRL`` start written at axi edge E, or the boundary at
+which the previous search ends while ``CTRL.search_auto`` is 1. A start that
+reaches the core (edge E+1) while a search is busy is ignored. The search
+captures the decisions and error signs of the 256 vectors captured at edges
+b0+1 to b0+256 into ``fakeram_256x128`` and ``fakeram_256x64``, at word
+addresses 0 to 255 in order. It then correlates them, 16 offsets at a time in
+16 passes. It ends at boundary ``b0 + 4624`` (289 blocks), where the move is
+made. A core reset at any point stops the search and clears its results.
+
+6.2 Correlation
+---------------
+
+With ``s`` numbering the captured symbols from 0 (word ``s div 64``, lane
+``s mod 64``), the correlation at offset ``o`` (0 to 255, delay ``192 + o``)
+is
+
+    ``C[o] = sum over s = 448 .. 16383 of sgn(e[s]) * dsgn(d[s - 192 - o])``
+
+where ``dsgn(q)`` is +1 for decision indexes 2 and 3 and -1 for 0 and 1. The
+sum runs over error words 7 to 255, whose decisions all lie in the capture.
+``|C[o]|`` is at most 15936.
+
+6.3 Choice and move
+-------------------
+
+The stored offset is the one with the largest ``|C[o]|`` among the offsets
+that no tap holds, the lowest offset winning a tie. An offset is held when it
+equals ``D[t] - 192`` for any of the four taps, idle or not, with the live
+delays just before the end boundary. This keeps a freshly moved tap, whose
+weight starts at 0, from being moved again onto its own reflection.
+
+At the end boundary the move goes to the lowest-numbered eligible tap. A tap
+is eligible when the magnitude of its weight code, just before the boundary,
+is below ``IDLE_THRESHOLD``, its hold counter is 0, and no software delay
+write to it is applied at this boundary. The moved tap takes delay
+``192 + o``, weight 0, a full hold counter and a discard window (section 5).
+With no eligible tap the result is stored and no tap moves.
+
+6.4 Memories
+------------
+
+Each memory is single-ported, and a read and a write never share a cycle. The
+capture writes both memories at the same address in the same cycle. A memory
+output is used only in the cycle after its read, because the memory drives X
+when ``ce_in`` is low.
