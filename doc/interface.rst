@@ -175,7 +175,10 @@ The slave changes state only at axi edges. A write handshake needs
   ``rvalid``, ``rdata`` and ``rresp`` are loaded there, and ``rvalid`` falls at
   the edge at which ``rvalid`` and ``rready`` are 1.
 
-Reads and writes proceed independently. A read and a write handshake at the
+``bresp`` is loaded at the write handshake, and ``rdata`` and ``rresp`` at the
+read handshake. All three hold their values until the next handshake of their
+channel, and an AXI reset clears them to 0. Reads and writes proceed
+independently. A read and a write handshake at the
 same edge read the old value. The master must hold every valid low while
 ``s_axi_aresetn`` is low, as AXI requires. At every axi edge with
 ``s_axi_aresetn`` sampled low, every ready and valid the slave drives is

@@ -279,10 +279,11 @@ first boundary is edge U+17.
 ----------------
 
 The partial sums of the vector captured at edge t reach the accumulators at
-edge t+8. The update at boundary b uses the contributions arriving at edges
-b-15 to b, that is of the vectors captured at edges b-23 to b-8. A vector not
-valid in its tile contributes 0. The accumulators are cleared at each
-boundary.
+edge t+8. The update at boundary b uses the accumulator as held before the
+edge, that is the contributions that arrived at edges b-16 to b-1, of the
+vectors captured at edges b-24 to b-9. At the boundary the accumulator
+restarts from the contribution that arrives there. A vector not valid in its
+tile contributes 0.
 
 5.3 Update order at a boundary
 ------------------------------
@@ -305,7 +306,7 @@ the same tap.
 
 When tap t changes delay at boundary b, the vectors captured up to edge b-1
 were sliced with the old delay. Their contributions to tap t's accumulator,
-which arrive at edges b+1 to b+7, are discarded. The other weights'
+which arrive at edges b to b+7, are discarded. The other weights'
 contributions are kept.
 
 5.5 Hold after a delay change
@@ -377,3 +378,130 @@ Each memory is single-ported, and a read and a write never share a cycle. The
 capture writes both memories at the same address in the same cycle. A memory
 output is used only in the cycle after its read, because the memory drives X
 when ``ce_in`` is low.
+
+7. Floorplan
+============
+
+7.1 Top
+-------
+
+The top is a 4 by 4 array of tiles with a horizontal spine between the second
+and third tile rows, running from the west band to the east band in the
+direction of the data flow. Tile column c holds lanes 16c to 16c+15, so the
+prefix chain runs from west to east along the spine. Tiles above the spine are
+placed R0 and tiles below it MX, so every tile's pin edge faces the spine, and
+outer-row tiles reach the spine on M7 over the inner-row tiles. Inside a tile
+the four lanes are vertical slices in lane order from west to east. The
+regions are listed in the following table.
+
+================  ==============  ====================================================
+Region            Size (um)       Contents
+================  ==============  ====================================================
+Tile              see 7.2         four lanes
+Plain channels    12 east-west,   repeaters, clock branches, samples and coefficients
+                  8 north-south
+Spine             full width x 44 prefix resolution, history, rotators, LMS, search logic
+West band         8 wide          sample port registers
+East band         22 wide         both SRAMs stacked beside the spine, pins facing west;
+                                  decision output registers
+South band        10 tall         register bank, clock and reset entry, scan ports
+================  ==============  ====================================================
+
+Samples enter on the west edge, decisions leave on the east edge, and
+AXI4-Lite, clocks, resets and scan ports are on the south edge. The prefix
+network and the rotators are placed together at the spine's midpoint, so no
+loop wire is longer than half the array plus one tile row.
+
+The spine height is set by its horizontal tracks. Over the tiles the top has
+only M7, which is vertical, so every east-west top net runs in the spine, the
+plain channels or the south band. The four rotators cross the spine's middle
+with about 1,000 wires, and the decisions and LMS sums add about 160. A 44 um
+spine gives about 1,900 tracks on M2, M4 and M6 after rails, straps and the
+router's layer adjustment. Each east-west plain channel feeds two tile rows
+of four columns. A pair of tiles needs 13 different samples (91 wires), so up
+to 364 sample wires and about 120 coefficient wires enter a channel, against
+about 520 tracks in 12 um. The inner-row tiles, whose pins face the spine,
+take their samples through the spine.
+
+7.2 Tile
+--------
+
+The tile outline is square within 10% and is sized for 58% utilization of its
+synthesized cells with scan flops. Its pins are on the edge that faces the
+spine, in lane order from west to east, on M6 for the top to join from M7.
+Tiles route on M1 to M6.
+
+8. Clocks and Power
+===================
+
+8.1 Clock tree
+--------------
+
+The tile's own tree is built inside the tile with an M5 wire model and
+non-default rules, aiming at 200 ps of insertion. The top builds a placed
+trunk from ``clk`` at the south-edge center up the center channel to the
+spine, along the spine to the four columns, and out to the 16 tile clock pins.
+The top's registers are balanced against the tile registers by the latency in
+the tiles' timing views. Insertion from ``clk`` to any register is at most
+600 ps (trunk 300 ps, tile 200 ps, margin 100 ps), with at most 100 ps of
+skew across the hierarchy, both measured flat. The ``axi`` tree is matched to
+the core tree at the crossing registers.
+
+Clock gates are kit ICG cells behind a wrapper with the test enable on
+``scan_en``. They gate the LMS weight and delay registers between block
+boundaries and the search datapath while it is idle. Every gate enable
+includes the local reset, because the resets are synchronous and a closed gate
+would otherwise hold its registers through a reset.
+
+8.2 Port registers
+------------------
+
+Both neighbours balance their clocks to 600 ps on the shared lane clock, and
+the port delays count from the mean clock arrival at this block's port
+registers. The sample and decision port registers are therefore clocked as
+close to 600 ps as the insertion cap allows, so that the edge the budgets
+count from is the neighbours' own. The remaining offset is covered by the
+hold margin of the decision outputs, which are padded at the FF corner.
+
+8.3 Power
+---------
+
+The tile uses the kit's grid pattern (M1 and M2 rails, M5 and M6 straps). The
+top adds M7, M8 and M9 straps, joins the tile pins from M7 and feeds the grid
+from bump sites on M9. The SRAMs' M4 supply pins are crossed by M5 straps.
+Static IR drop is shared out as 1% for the tile and 2% for the top, so that
+their sum stays within the 3% limit per rail. Each SRAM is counted at 3 mW.
+
+9. Scan and Vt
+==============
+
+Every register is a scan flop. Each tile has four chains stitched by
+placement. The top stitches its own core registers into seven chains of at
+most about 1,000 flops and its ``axi`` registers into one chain, so no chain
+crosses clocks. Chains are flushed by a project simulation.
+
+Closure uses LVT, RVT and SLVT. A Vt recovery stage on the routed database
+then swaps cells toward RVT by slack until each partition has at most 35%
+SLVT and at least 30% RVT with no setup or hold violation. The prefix network
+and the lane-63 carry stay LVT or SLVT. Vt shares and TT leakage are reported
+before and after recovery.
+
+10. Budgets
+===========
+
+The main budgets are collected in the following table.
+
+===================================================  ===========================================
+Item                                                 Budget
+===================================================  ===========================================
+Cycle after uncertainty (36 ps), cross-level skew    about 885 ps of logic and wire
+(100 ps), clock derate (35 ps), clock-to-Q and
+setup, with 5% data derate
+Loop cycle 1 (``cand_q`` to ``decision_q``)          wire up to 250 um, 6 composition levels,
+                                                     lane-63 carry
+Loop cycle 2 (``decision_q`` to ``tap_decision_q``)  8 levels of 2:1 select, wire up to 250 um
+Loop cycle 3 (``tap_decision_q`` to ``cand_q``)      term select, 5-operand add, 12 comparisons
+Latency                                              6 cycles, limit 9
+IR drop                                              tile 1%, top 2%
+Clock                                                insertion 600 ps, skew 100 ps
+===================================================  ===========================================

@@ -1,0 +1,90 @@
+// ============================================================================
+// decision_spine.sv
+// Decision resolution, history and floating-tap rotators
+// ============================================================================
+
+module decision_spine
+  import dfe_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset_n,
+  input  logic [TILES*32-1:0]                  cand_decision,
+  input  logic [FLOAT_TAPS*OFFSET_BITS-1:0]    tap_offset,
+  output logic [LANES*2-1:0]                   decision_q,
+  output logic [LANES*2-1:0]                   capture_decision,
+  output logic [TILES*32-1:0]                  tap_decision,
+  output logic [TILES*10-1:0]                  resolved_decision
+);
+
+  localparam int VECTOR_BITS = LANES * 2;
+
+  logic [VECTOR_BITS-1:0]                decision;
+  logic [VECTOR_BITS-1:0]                history_1;
+  logic [VECTOR_BITS-1:0]                history_2;
+  logic [VECTOR_BITS-1:0]                history_3;
+  logic [VECTOR_BITS-1:2]                history_4;
+  logic [HISTORY*VECTOR_BITS-1:2]        history;
+  logic [FLOAT_TAPS*OFFSET_BITS-1:0]     rotate_select_1;
+  logic [FLOAT_TAPS*OFFSET_BITS-1:0]     rotate_select_2;
+  logic [VECTOR_BITS-1:0]                rotated [FLOAT_TAPS];
+
+  // First-tap chain, lane 4j+l of the tile ports is lane 4j+l of the vector
+  prefix_resolve u_prefix_resolve (
+    .cand_decision (cand_decision),
+    .carry         (decision_q[VECTOR_BITS-1 -: 2]),
+    .decision      (decision)
+  );
+
+  // Decision and history registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decision_q <= '0;
+      history_1  <= '0;
+      history_2  <= '0;
+      history_3  <= '0;
+      history_4  <= '0;
+    end else begin
+      decision_q <= decision;
+      history_1  <= decision_q;
+      history_2  <= history_1;
+      history_3  <= history_2;
+      history_4  <= history_3[VECTOR_BITS-1:2];
+    end
+  end
+
+  // Rotator selects, two stages so that a tile loads its taps with the delay
+  // that was live two edges earlier
+  always_ff @(posedge clk) begin
+    rotate_select_1 <= tap_offset;
+    rotate_select_2 <= rotate_select_1;
+  end
+
+  // Rotators over five vectors, oldest lowest; lane 0 of the oldest is never used
+  assign history = {decision_q, history_1, history_2, history_3, history_4};
+
+  for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_rotator
+    tap_rotator u_tap_rotator (
+      .history (history),
+      .offset  (rotate_select_2[t*OFFSET_BITS +: OFFSET_BITS]),
+      .rotated (rotated[t])
+    );
+  end
+
+  // Tap decisions and resolved decisions to tile j
+  for (genvar j = 0; j < TILES; j++) begin : gen_tile_feed
+    for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_tap
+      assign tap_decision[32*j + 8*t +: 8] = rotated[t][8*j +: 8];
+    end
+
+    if (j == 0) begin : gen_first
+      assign resolved_decision[1:0] = history_1[VECTOR_BITS-1 -: 2];
+    end else begin : gen_other
+      assign resolved_decision[10*j +: 2] = decision_q[8*j - 2 +: 2];
+    end
+    assign resolved_decision[10*j + 2 +: 8] = decision_q[8*j +: 8];
+  end
+
+  // Capture feed holds vector t after edge t+7
+  assign capture_decision = history_2;
+
+endmodule
