@@ -124,7 +124,7 @@ Offset   Name               Access  Domain  Reset                Fields
 0x044+   ``FFE_WEIGHTk``    RW      core    0                    k = 1 .. T-1, at 0x040 + 4k
 0x060    ``FIRST_TAP``      RW      core    0                    [15:0] signed
 0x070+   ``FLOAT_WEIGHTt``  RW      core    0                    t = 0 .. 3, at 0x070 + 4t, [15:0] signed
-0x080+   ``FLOAT_DELAYt``   RW      core    192 + 64 t           t = 0 .. 3, at 0x080 + 4t, [8:0] delay in UI
+0x080+   ``FLOAT_DELAYt``   RW      core    192 + 64 t           t = 0 .. 3, at 0x080 + 4t, [8:0] delay in UI, [31:9] ignored
 =======  =================  ======  ======  ===================  =================================================
 
 A core register (domain core) reads its live value, as held before the axi
@@ -133,8 +133,9 @@ start value in the ``axi`` domain and requests the live change, which is
 applied at the next block boundary (specification, section 5.6). The reset
 column of a weight or delay register gives the start value after an AXI
 reset. ``SEARCH_CTRL`` counters wrap at 256. ``SEARCH_RESULT`` holds the last
-ended search: the chosen offset, ``|C[o]|``, the tap moved, whether a tap moved
-and whether any search has ended since the core reset.
+ended search: the chosen offset, ``|C[o]|``, the tap moved (0 when none
+moved), whether a tap moved and whether any search has ended since the core
+reset. Writing the live delay a tap already has counts as a delay change.
 
 4. Responses
 ============
@@ -148,7 +149,7 @@ Access                                                    Response         Effec
 Read or write of an address not in the map                SLVERR           none; read data 0
 Write to ``ID``, ``STATUS`` or ``SEARCH_RESULT``          SLVERR           none
 Write to a core register while the core is in reset       SLVERR           none, start value unchanged
-Write to ``FLOAT_DELAYt`` outside 192 to 447              SLVERR           none
+Write to ``FLOAT_DELAYt`` with bits 8:0 outside 192..447   SLVERR           none
 Any other write                                           OKAY             as the register map says
 Read of a mapped register                                 OKAY             none
 ========================================================  ===============  ===========================

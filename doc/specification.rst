@@ -81,13 +81,16 @@ The core reset returns the live weights and delays to their start values
 pending writes, stops the delay search and clears its results, clears the
 block counter, the decision history, ``decision_q`` and the valid chains, and
 drives ``decision_valid`` and ``decision_data`` to 0. It does not touch the
-``axi`` domain.
+``axi`` domain. The datapath registers (``sample_q`` and its delayed copy, the
+FFE stages, the coefficient copies and the rotator selects) have no reset; the
+valid chains mask them until they hold data from after the reset.
 
 The core-in-reset flag is the OR of the three stages being low:
 ``core_in_reset = !reset_south_n | !reset_top_n | !reset_tile_copy_n``, taken
-from the stage registers. It is 1 from the edge after ``rst_n`` is first
-sampled low to the edge after the tiles' last reset edge, and at least three
-core cycles long, so every axi edge inside a reset sees it.
+from the stage registers. With ``rst_n`` first sampled low at edge R and high
+again at edge U, the flag is 1 after every edge from R to U+1, so writes
+handshaken at edges R+1 to U+2 see it. It lasts at least three core cycles, so
+an axi edge inside every reset sees it.
 
 2.4 AXI reset
 -------------
@@ -95,8 +98,9 @@ core cycles long, so every axi edge inside a reset sees it.
 ``s_axi_aresetn`` is active low and synchronous to ``axi``. At every axi edge
 at which it is sampled low, the AXI4-Lite slave, the configuration registers
 and the start values return to their defaults (interface specification,
-register map). The core datapath keeps running through an AXI-only reset with
-the default configuration from the edge after. Live weights, live delays,
+register map). The core datapath keeps running through an AXI-only reset. The
+default configuration is held after that edge, so it is used from the vector
+captured at that edge (section 4.4). Live weights, live delays,
 pending writes, the search and its results are core state, which an AXI-only
 reset leaves alone.
 
@@ -335,7 +339,9 @@ the live values follow the start values at every top reset edge.
 A search starts at a block boundary b0, either the first boundary at or after
 edge E+2 for a ``SEARCH_CTRL`` start written at axi edge E, or the boundary at
 which the previous search ends while ``CTRL.search_auto`` is 1. A start that
-reaches the core (edge E+1) while a search is busy is ignored. The search
+reaches the core (edge E+1) while a search is busy is ignored. A start that
+is taken sets busy at edge E+1, and busy stays 1 until the end boundary, where
+it falls unless the next search starts there. The search
 captures the decisions and error signs of the 256 vectors captured at edges
 b0+1 to b0+256 into ``fakeram_256x128`` and ``fakeram_256x64``, at word
 addresses 0 to 255 in order. It then correlates them, 16 offsets at a time in
