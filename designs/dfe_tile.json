@@ -3,6 +3,8 @@
   "files": [
     "rtl/dfe_pkg.sv",
     "rtl/tile_coef.sv",
+    "rtl/tile_compress.sv",
+    "rtl/tile_adder.sv",
     "rtl/tile_ffe.sv",
     "rtl/tile_slicer.sv",
     "rtl/tile_error.sv",

@@ -6,16 +6,16 @@
 module decision_output
   import dfe_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 sample_valid,
-  input  logic [LANES*2-1:0]   decision_q,
-  output logic [LANES*2-1:0]   decision_data,
-  output logic                 decision_valid
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               sample_valid,
+  input  logic [LANES*2-1:0] decision_q,
+  output logic [LANES*2-1:0] decision_data,
+  output logic               decision_valid
 );
 
-  logic [5:1]              valid_q;
-  logic [LANES*2-1:0]      gray;
+  logic [5:1]         valid_q;
+  logic [LANES*2-1:0] gray;
 
   // Valid chain from sample_q to decision_q
   always_ff @(posedge clk) begin

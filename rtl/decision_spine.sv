@@ -6,27 +6,30 @@
 module decision_spine
   import dfe_pkg::*;
 (
-  input  logic                                 clk,
-  input  logic                                 reset_n,
-  input  logic [TILES*32-1:0]                  cand_decision,
-  input  logic [FLOAT_TAPS*OFFSET_BITS-1:0]    tap_offset,
-  output logic [LANES*2-1:0]                   decision_q,
-  output logic [LANES*2-1:0]                   capture_decision,
-  output logic [TILES*32-1:0]                  tap_decision,
-  output logic [TILES*10-1:0]                  resolved_decision
+  input  logic                                     clk,
+  input  logic                                     reset_n,
+  input  logic [TILES*TILE_LANES*8-1:0]            cand_decision,
+  input  logic [FLOAT_TAPS*OFFSET_BITS-1:0]        tap_offset,
+  output logic [LANES*2-1:0]                       decision_q,
+  output logic [LANES*2-1:0]                       capture_decision,
+  output logic [TILES*FLOAT_TAPS*TILE_LANES*2-1:0] tap_decision,
+  output logic [TILES*(TILE_LANES+1)*2-1:0]        resolved_decision
 );
 
-  localparam int VECTOR_BITS = LANES * 2;
+  localparam int VECTOR_BITS   = LANES * 2;
+  localparam int TILE_BITS     = TILE_LANES * 2;
+  localparam int TILE_TAPS     = FLOAT_TAPS * TILE_BITS;
+  localparam int TILE_RESOLVED = (TILE_LANES + 1) * 2;
 
-  logic [VECTOR_BITS-1:0]                decision;
-  logic [VECTOR_BITS-1:0]                history_1;
-  logic [VECTOR_BITS-1:0]                history_2;
-  logic [VECTOR_BITS-1:0]                history_3;
-  logic [VECTOR_BITS-1:2]                history_4;
-  logic [HISTORY*VECTOR_BITS-1:2]        history;
-  logic [FLOAT_TAPS*OFFSET_BITS-1:0]     rotate_select_1;
-  logic [FLOAT_TAPS*OFFSET_BITS-1:0]     rotate_select_2;
-  logic [VECTOR_BITS-1:0]                rotated [FLOAT_TAPS];
+  logic [VECTOR_BITS-1:0]            decision;
+  logic [VECTOR_BITS-1:0]            history_1;
+  logic [VECTOR_BITS-1:0]            history_2;
+  logic [VECTOR_BITS-1:0]            history_3;
+  logic [VECTOR_BITS-1:2]            history_4;
+  logic [HISTORY*VECTOR_BITS-1:2]    history;
+  logic [FLOAT_TAPS*OFFSET_BITS-1:0] rotate_select_1;
+  logic [FLOAT_TAPS*OFFSET_BITS-1:0] rotate_select_2;
+  logic [VECTOR_BITS-1:0]            rotated [FLOAT_TAPS];
 
   // First-tap chain, lane 4j+l of the tile ports is lane 4j+l of the vector
   prefix_resolve u_prefix_resolve (
@@ -35,7 +38,8 @@ module decision_spine
     .decision      (decision)
   );
 
-  // Decision and history registers
+  // Decision and history registers. Lane 0 of the oldest vector is never
+  // selected by a rotator, so it is not kept.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       decision_q <= '0;
@@ -59,7 +63,7 @@ module decision_spine
     rotate_select_2 <= rotate_select_1;
   end
 
-  // Rotators over five vectors, oldest lowest; lane 0 of the oldest is never used
+  // Rotators over five vectors, oldest in the low bits
   assign history = {decision_q, history_1, history_2, history_3, history_4};
 
   for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_rotator
@@ -73,15 +77,15 @@ module decision_spine
   // Tap decisions and resolved decisions to tile j
   for (genvar j = 0; j < TILES; j++) begin : gen_tile_feed
     for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_tap
-      assign tap_decision[32*j + 8*t +: 8] = rotated[t][8*j +: 8];
+      assign tap_decision[TILE_TAPS*j + TILE_BITS*t +: TILE_BITS] = rotated[t][TILE_BITS*j +: TILE_BITS];
     end
 
     if (j == 0) begin : gen_first
       assign resolved_decision[1:0] = history_1[VECTOR_BITS-1 -: 2];
     end else begin : gen_other
-      assign resolved_decision[10*j +: 2] = decision_q[8*j - 2 +: 2];
+      assign resolved_decision[TILE_RESOLVED*j +: 2] = decision_q[TILE_BITS*j - 2 +: 2];
     end
-    assign resolved_decision[10*j + 2 +: 8] = decision_q[8*j +: 8];
+    assign resolved_decision[TILE_RESOLVED*j + 2 +: TILE_BITS] = decision_q[TILE_BITS*j +: TILE_BITS];
   end
 
   // Capture feed holds vector t after edge t+7

@@ -307,7 +307,7 @@ module delay_search
       result_q       <= '0;
       search_count_q <= '0;
     end else if (end_q) begin
-      result_q       <= {4'd0, 1'b1, moved, moved_tap, 2'd0, chosen_magnitude, chosen_offset};
+      result_q       <= {4'd0, 1'b1, moved, moved_tap & {2{moved}}, 2'd0, chosen_magnitude, chosen_offset};
       search_count_q <= search_count_q + 1'b1;
     end
   end

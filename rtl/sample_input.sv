@@ -6,11 +6,11 @@
 module sample_input
   import dfe_pkg::*;
 (
-  input  logic                                    clk,
-  input  logic                                    reset_n,
-  input  logic [LANES*SAMPLE_BITS-1:0]            sample_data,
+  input  logic                                      clk,
+  input  logic                                      reset_n,
+  input  logic [LANES*SAMPLE_BITS-1:0]              sample_data,
   output logic [TILES*TILE_SAMPLES*SAMPLE_BITS-1:0] sample_in,
-  output logic                                    sample_valid
+  output logic                                      sample_valid
 );
 
   // Only the last FFE_TAPS-1 lanes of the previous vector reach a tile window

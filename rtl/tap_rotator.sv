@@ -6,22 +6,21 @@
 module tap_rotator
   import dfe_pkg::*;
 (
-  input  logic [HISTORY*LANES*2-1:2]  history,
-  input  logic [OFFSET_BITS-1:0]      offset,
-  output logic [LANES*2-1:0]          rotated
+  input  logic [HISTORY*LANES*2-1:2] history,
+  input  logic [OFFSET_BITS-1:0]     offset,
+  output logic [LANES*2-1:0]         rotated
 );
 
-  // Symbol x of the history sits in bits 2x+1:2x, and output lane i is symbol
-  // 256 + i - offset. Symbol 0 is never selected, so the port starts at symbol 1.
-  // The largest shift comes first, which keeps each level only as wide as the
-  // symbols that the remaining shifts can still reach.
+  // Symbol x of the history is in bits 2x+1:2x, and output lane i is symbol
+  // 256 + i - offset, so symbol 0 is never selected. The largest shift comes
+  // first to keep each level only as wide as the remaining shifts can reach.
   localparam int SYMBOLS = HISTORY * LANES;
   localparam int NEWEST  = SYMBOLS - LANES;
 
   for (genvar level = OFFSET_BITS - 1; level >= 0; level--) begin : gen_level
-    localparam int SHIFT     = 1 << level;
-    localparam int LOW_IN    = NEWEST - (2 * SHIFT - 1);
-    localparam int LOW_OUT   = NEWEST - (SHIFT - 1);
+    localparam int SHIFT   = 1 << level;
+    localparam int LOW_IN  = NEWEST - (2 * SHIFT - 1);
+    localparam int LOW_OUT = NEWEST - (SHIFT - 1);
 
     logic [2*(SYMBOLS-LOW_IN)-1:0]  source;
     logic [2*(SYMBOLS-LOW_OUT)-1:0] window;
