@@ -37,7 +37,8 @@
       "+test=random",
       "+test=extremes",
       "+test=resets",
-      "+test=coef_changes"
+      "+test=coef_changes",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",
