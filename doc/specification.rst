@@ -206,8 +206,8 @@ Edge   Register                     Level     Logic before the register
 =====  ===========================  ========  ===========================================================
 t      ``sample_q``                 top       input buffer
 t+1    ``sample_in_q``              tile      wire from the west band
-t+2    FFE carry-save               tile      partial products and compression
-t+3    ``ffe_q``                    tile      carry-propagate add, rounding, saturation
+t+2    FFE carry-save               tile      Booth partial products, five 3:2 levels
+t+3    ``ffe_q``                    tile      two 3:2 levels, carry-propagate add, rounding, saturation
 t+4    ``cand_q``                   tile      floating terms, four candidates, three comparisons each
 t+5    ``decision_q``               top       prefix resolution, carry from lane 63
 t+6    ``decision_data``            top       Gray coding
