@@ -71,13 +71,13 @@
       "+test=workload +cycles=3000",
       "+test=float_delays +cycles=1819",
       "+test=dr1_window +cycles=640",
-      "+test=saturation +cycles=1567",
-      "+test=reset_core +cycles=1915",
-      "+test=reset_axi +cycles=959",
-      "+test=registers +cycles=1387",
+      "+test=saturation +cycles=1663",
+      "+test=reset_core +cycles=1939",
+      "+test=reset_axi +cycles=991",
+      "+test=registers +cycles=1435",
       "+test=collisions +cycles=447",
-      "+test=search_move +cycles=10063",
-      "+test=search_twice +cycles=9517"
+      "+test=search_move +cycles=10079",
+      "+test=search_twice +cycles=9533"
     ]
   },
   "spec": "doc/specification.rst",

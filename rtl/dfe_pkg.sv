@@ -6,7 +6,7 @@
 package dfe_pkg;
 
   // Size parameter
-  localparam int FFE_TAPS = 6;
+  localparam int FFE_TAPS = 8;
 
   // Array shape
   localparam int LANES          = 64;
