@@ -31,10 +31,10 @@ cases-check:
 bench: bench-tile bench-top
 
 bench-tile:
-	$(SIGNOFF) run signoff/dfe_tile.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/dfe_tile.toml --only lock,design,bench,coverage,mutants
 
 bench-top:
-	$(SIGNOFF) run signoff/dfe_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing
 early: early-tile early-top
