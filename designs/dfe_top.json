@@ -72,12 +72,14 @@
       "+test=float_delays +cycles=1819",
       "+test=dr1_window +cycles=640",
       "+test=saturation +cycles=1663",
+      "+test=datapath_edges +cycles=1282",
       "+test=reset_core +cycles=1939",
       "+test=reset_axi +cycles=991",
-      "+test=registers +cycles=1435",
-      "+test=collisions +cycles=447",
+      "+test=registers +cycles=1491",
+      "+test=collisions +cycles=951",
       "+test=search_move +cycles=10079",
-      "+test=search_twice +cycles=9533"
+      "+test=search_twice +cycles=9533",
+      "+test=search_rank +cycles=18635"
     ]
   },
   "spec": "doc/specification.rst",

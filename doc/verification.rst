@@ -31,14 +31,20 @@ Run                 Purpose                                                     
 ``float_delays``    floating taps at 192, 193, 255, 256 and 447 UI with non-zero weights
 ``dr1_window``      every FFE tap non-zero, samples changing every vector                     DR-1
 ``saturation``      FFE sum, floating terms and LMS weights at their limits
+``datapath_edges``  every lane's FFE result at and beyond the saturation limits, z on every
+                    slicer edge after every previous decision
 ``reset_core``      ``rst_n`` alone in mid-traffic, writes around the release, one-cycle      DR-4, DR-5, R2-5
                     pulse, access in the first cycle after
 ``reset_axi``       ``s_axi_aresetn`` alone in mid-traffic, access in the first cycle after   R2-4
-``registers``       defaults, read-back and every SLVERR case
-``collisions``      requests that meet without a search                                       R2-4
+``registers``       defaults, read-back, every SLVERR case, responses held while the next
+                    request waits
+``collisions``      requests that meet without a search; delay writes placed so that the      R2-4
+                    discard window's exact length decides an update
 ``search_move``     one search moving an idle tap, a start while busy, no eligible tap
 ``search_twice``    two searches on one dominant reflection, a delay write at the end         DR-6, R2-2, R2-4
                     boundary, the hold counter
+``search_rank``     four searches: a 256-way tie, and five planted offsets in three arrival   DR-6, R2-2
+                    orders with the strongest held, so every rank of the best list is used
 ==================  ========================================================================  =================
 
 3. Tile Runs

@@ -3,6 +3,7 @@
 # Generates the top-level test cases from the model
 # ============================================================================
 
+import copy
 import os
 import sys
 from collections import deque
@@ -76,8 +77,9 @@ def require(condition, message):
 
 class Access:
 
-    def __init__(self, kind, address, data, ready_delay, not_before):
+    def __init__(self, kind, address, data, ready_delay, not_before, overlap=False):
         self.kind = kind
+        self.overlap = overlap
         self.address = address
         self.data = data
         self.ready_delay = ready_delay
@@ -110,6 +112,8 @@ class Bench:
         self.read_queue = deque()
         self.write_current = None
         self.read_current = None
+        self.write_next = None
+        self.read_next = None
         self.drive = dict(awvalid=0, awaddr=0, wvalid=0, wdata=0, bready=0,
                           arvalid=0, araddr=0, rready=0)
         self.previous_drive = dict(self.drive)
@@ -121,6 +125,7 @@ class Bench:
         self.accesses = []
         self.reset_lines = []
         self.quiet_release = True
+        self.arrivals = None
 
     # Stimulus and expected lines
     def cycle(self):
@@ -149,11 +154,13 @@ class Bench:
         self.stim.append(f"{stim:0128x}")
         self.expect.append(f"{expect:044x}")
         self.decisions.append((outputs["decision_valid"], outputs["decision_data"]))
-        reading = self.read_current
-        if (line % 2 == 1 and reading is not None and reading.phase == "address"
+        reading = self.address_phase(self.read_current, self.read_next)
+        if (line % 2 == 1 and reading is not None
                 and self.model.arready and self.aresetn
                 and self.model.register_kind(reading.address)[0] in ("weight", "delay")):
             reading.live = self.live_value(reading.address)
+        if self.arrivals is not None:
+            self.arrivals[line + 1] = self.model.pipe[7].partials.copy()
         self.model.step(rst_n=self.rst_n, aresetn=self.aresetn, sample=sample, **drive)
         self.previous_outputs = outputs
         self.previous_drive = dict(drive)
@@ -162,68 +169,88 @@ class Bench:
 
     def master(self, outputs):
         line = self.line
+        write = self.channel(self.write_current, self.write_next, self.write_queue,
+                             "awready", ("awvalid", "wvalid"), "bvalid", "bready", "bresp",
+                             outputs)
+        self.write_current, self.write_next = write
+        address_phase = self.address_phase(*write)
+        self.drive["awvalid"] = int(address_phase is not None)
+        self.drive["wvalid"] = int(address_phase is not None)
+        self.drive["awaddr"] = address_phase.address if address_phase else 0
+        self.drive["wdata"] = address_phase.data if address_phase else 0
+        self.drive["bready"] = self.response_ready(self.write_current, line)
+
+        read = self.channel(self.read_current, self.read_next, self.read_queue,
+                            "arready", ("arvalid",), "rvalid", "rready", "rresp", outputs)
+        self.read_current, self.read_next = read
+        address_phase = self.address_phase(*read)
+        self.drive["arvalid"] = int(address_phase is not None)
+        self.drive["araddr"] = address_phase.address if address_phase else 0
+        self.drive["rready"] = self.response_ready(self.read_current, line)
+
+    def channel(self, current, waiting, queue, ready, valids, response_valid, response_ready,
+                response, outputs):
+        """One channel at an axi edge: handshakes seen, then the next address phase.
+
+        An access marked overlap starts its address phase while the access before it
+        still waits in its response phase, so the slave sees a valid behind a held
+        response."""
+        line = self.line
         before = self.previous_drive
         before_outputs = self.previous_outputs
         accepted = self.previous_aresetn
+        handshake = (accepted and before_outputs[ready]
+                     and all(before[valid] for valid in valids))
+        if not self.aresetn:
+            for access in (current, waiting):
+                if access is not None:
+                    access.phase = "dropped"
+            current = waiting = None
+        if current is not None:
+            if current.phase == "address" and handshake:
+                self.accept(current, line, outputs, response)
+                handshake = False
+            elif (current.phase == "response" and accepted and before_outputs[response_valid]
+                  and before[response_ready]):
+                current.done = line
+                current.phase = "done"
+                current = None
+        if waiting is not None:
+            require(not handshake or current is None,
+                    f"{self.name}: handshake behind a held response at {line}")
+            if handshake:
+                self.accept(waiting, line, outputs, response)
+            if current is None:
+                current, waiting = waiting, None
+        if self.aresetn and queue and queue[0].not_before <= line:
+            if current is None:
+                current = queue.popleft()
+                current.phase = "address"
+                current.started = line
+            elif current.phase == "response" and waiting is None and queue[0].overlap:
+                waiting = queue.popleft()
+                waiting.phase = "address"
+                waiting.started = line
+        return current, waiting
 
-        # Write channel
-        access = self.write_current
-        if access is not None:
-            if not self.aresetn:
-                access.phase = "dropped"
-                access = None
-            elif (access.phase == "address" and accepted and before_outputs["awready"]
-                  and before["awvalid"] and before["wvalid"]):
-                access.edge = line
-                access.response = outputs["bresp"]
-                access.phase = "response"
-            elif (access.phase == "response" and accepted and before_outputs["bvalid"]
-                  and before["bready"]):
-                access.done = line
-                access.phase = "done"
-                access = None
-        if (access is None and self.aresetn and self.write_queue
-                and self.write_queue[0].not_before <= line):
-            access = self.write_queue.popleft()
-            access.phase = "address"
-            access.started = line
-        self.write_current = access
-        writing = access is not None and access.phase == "address"
-        self.drive["awvalid"] = int(writing)
-        self.drive["wvalid"] = int(writing)
-        self.drive["awaddr"] = access.address if writing else 0
-        self.drive["wdata"] = access.data if writing else 0
-        self.drive["bready"] = int(access is not None and access.phase == "response"
-                                   and line - access.edge >= 2 * access.ready_delay)
+    def accept(self, access, line, outputs, response):
+        access.edge = line
+        access.response = outputs[response]
+        if access.kind == "read":
+            access.rdata = outputs["rdata"]
+        access.phase = "response"
 
-        # Read channel
-        access = self.read_current
-        if access is not None:
-            if not self.aresetn:
-                access.phase = "dropped"
-                access = None
-            elif (access.phase == "address" and accepted and before_outputs["arready"]
-                  and before["arvalid"]):
-                access.edge = line
-                access.response = outputs["rresp"]
-                access.rdata = outputs["rdata"]
-                access.phase = "response"
-            elif (access.phase == "response" and accepted and before_outputs["rvalid"]
-                  and before["rready"]):
-                access.done = line
-                access.phase = "done"
-                access = None
-        if (access is None and self.aresetn and self.read_queue
-                and self.read_queue[0].not_before <= line):
-            access = self.read_queue.popleft()
-            access.phase = "address"
-            access.started = line
-        self.read_current = access
-        reading = access is not None and access.phase == "address"
-        self.drive["arvalid"] = int(reading)
-        self.drive["araddr"] = access.address if reading else 0
-        self.drive["rready"] = int(access is not None and access.phase == "response"
-                                   and line - access.edge >= 2 * access.ready_delay)
+    @staticmethod
+    def address_phase(current, waiting):
+        for access in (current, waiting):
+            if access is not None and access.phase == "address":
+                return access
+        return None
+
+    @staticmethod
+    def response_ready(access, line):
+        return int(access is not None and access.phase == "response"
+                   and line - access.edge >= 2 * access.ready_delay)
 
     # Running
     def run(self, lines):
@@ -254,20 +281,21 @@ class Bench:
         self.aresetn = 1
 
     # Accesses
-    def write(self, address, data, ready_delay=0, not_before=0):
-        access = Access("write", address, word(data), ready_delay, not_before)
+    def write(self, address, data, ready_delay=0, not_before=0, overlap=False):
+        access = Access("write", address, word(data), ready_delay, not_before, overlap)
         self.write_queue.append(access)
         self.accesses.append(access)
         return access
 
-    def read(self, address, ready_delay=0, not_before=0):
-        access = Access("read", address, 0, ready_delay, not_before)
+    def read(self, address, ready_delay=0, not_before=0, overlap=False):
+        access = Access("read", address, 0, ready_delay, not_before, overlap)
         self.read_queue.append(access)
         self.accesses.append(access)
         return access
 
     def idle(self):
         return (self.write_current is None and self.read_current is None
+                and self.write_next is None and self.read_next is None
                 and not self.write_queue and not self.read_queue)
 
     def wait(self, *accesses):
@@ -582,6 +610,302 @@ def case_saturation(taps):
     return bench, {"ffe_sum": model.stats["ffe_sum"], "equalized": model.stats["equalized"]}
 
 
+# ----------------------------------------------------------------------------
+# Samples on the rounding, saturation and slicing edges
+# ----------------------------------------------------------------------------
+
+LEVELS = (-3, -1, 1, 3)
+EDGE_THRESHOLDS = (-255, 0, 255)
+
+# FFE results at the saturation limits: 255 - 2^k, the limits and just beyond.
+# Those of the form 255 - 2^k are each reached with the rounded-off fraction
+# below one half and within 4/64 above it, since the carry out of the low bits
+# of the carry-save sum, which selects the quotient that is saturated, follows
+# that fraction.
+HIGH_EDGES = [255 - (1 << k) for k in range(8)]
+NEAR_LIMITS = HIGH_EDGES + [255, 256, 257, 272, -128, -255, -256, -257, -272, -300]
+
+# Pairs of threshold and first-tap settings, each followed by its complement
+# (1 - th, -h), so every bit of every slicer offset th + h * level(p) takes
+# both values while every edge stays within the 7-bit sample range
+SLICER_SETTINGS = [((-20, 3, 25), 7), ((-30, -5, 20), -10), ((-50, 0, 50), 0),
+                   ((-12, 2, 13), 16)]
+
+
+def unsaturated(total):
+    if total >= 0:
+        return (total + 32) >> 6
+    return -((32 - total) >> 6)
+
+
+def decide(equalized, previous, thresholds, first_tap):
+    offset = equalized - first_tap * LEVELS[previous]
+    return sum(int(offset >= threshold) for threshold in thresholds)
+
+
+def ffe_result_keys(total):
+    """Rounded FFE result with the direction of its rounding, and with where the
+    rounded-off fraction lies: below one half, within 4/64 above it, or further."""
+    result = unsaturated(total)
+    fraction = total & 63
+    if fraction < 32:
+        place = "below"
+    elif fraction < 36:
+        place = "half"
+    else:
+        place = "above"
+    return [(result, "down" if fraction < 32 else "up"), (result, place)]
+
+
+def ffe_range_keys(total):
+    """Range of 256 of the rounded FFE result and the direction of its rounding."""
+    return [(unsaturated(total) >> 8, int((total & 63) >= 32))]
+
+
+def aimed_codes(taps, sign):
+    """Codes whose newest sample sets the result in steps of about two, the sample
+    before it the remaining fraction in steps of 1/64, and the older ones a bias of
+    about 240 (in units of the result) when they sit near the full scale."""
+    codes = [127, 1] + [0] * (taps - 2)
+    even = [k for k in range(2, taps) if k % 2 == 0]
+    for k in range(2, taps):
+        codes[k] = 240 // len(even) if k % 2 == 0 else 5
+    return [sign * code for code in codes]
+
+
+class EdgeSource:
+    """Sample vectors chosen lane by lane to land on given FFE results or slicer edges."""
+
+    def __init__(self, taps, seed):
+        self.taps = taps
+        self.rng = np.random.RandomState(seed)
+        self.history = deque([0] * 8, maxlen=8)
+        self.mode = None
+        self.predicted = {}
+        self.need = []
+        self.lines = 0
+
+    # FFE results of each lane, every other sample setting up the next one
+    def aim_results(self, codes, targets):
+        require(abs(codes[1]) == 1, "aimed FFE codes need a fine second code")
+        self.mode = "results"
+        self.codes = codes
+        self.need = [set(targets) for _ in range(LANES)]
+        self.windows = {}
+        for target in targets:
+            totals = range(64 * target[0] - 96, 64 * target[0] + 96)
+            self.windows[target] = [total for total in totals if target in ffe_result_keys(total)]
+        self.position = 0
+        self.planned = None
+        self.lines = 0
+
+    # FFE results of each lane within ranges, by a greedy choice of each sample
+    def aim_ranges(self, codes, targets, spread):
+        self.mode = "ranges"
+        self.codes = codes
+        self.spread = spread
+        self.need = [set(targets) for _ in range(LANES)]
+        self.lines = 0
+
+    # Slicer edges z = th[k] + h * level(p) and one below, after decision p
+    def aim_slicer(self, thresholds, first_tap):
+        self.mode = "slicer"
+        self.thresholds = thresholds
+        self.first_tap = first_tap
+        self.edge = {(p, k): thresholds[k] + first_tap * LEVELS[p]
+                     for p in range(4) for k in range(3)}
+        require(all(-63 <= value <= 63 for value in self.edge.values()),
+                f"slicer edges out of the sample range: {self.edge}")
+        self.need = [{(p, k, side) for p in range(4) for k in range(3) for side in (0, 1)}
+                     for _ in range(LANES)]
+        self.previous = None
+        self.lines = 0
+
+    def idle(self):
+        self.mode = None
+
+    def covered(self):
+        return not any(self.need)
+
+    def __call__(self, line):
+        if self.mode == "results":
+            vector = self.ffe_vector(line, self.aimed_sample)
+        elif self.mode == "ranges":
+            vector = self.ffe_vector(line, self.greedy_sample)
+        elif self.mode == "slicer":
+            vector = self.slicer_vector(line)
+        else:
+            vector = [0] * LANES
+            for sample in vector:
+                self.push(sample)
+        return np.array(vector, dtype=np.int64)
+
+    def push(self, sample):
+        self.history.appendleft(sample)
+
+    def rest(self, first):
+        """FFE sum of the samples from tap `first` on, the newest sample being tap 0."""
+        return sum(self.codes[k] * self.history[k - first] for k in range(first, self.taps))
+
+    def ffe_vector(self, line, choose):
+        codes = self.codes
+        focus = 1 if (self.lines // 8) % 2 == 0 else -1
+        phase = self.lines // 16
+        self.lines += 1
+        vector = []
+        decisions = []
+        for lane in range(LANES):
+            sample = choose(lane, focus, phase)
+            total = codes[0] * sample + self.rest(1)
+            self.need[lane].difference_update(ffe_result_keys(total) + ffe_range_keys(total))
+            result = min(max(unsaturated(total), -256), 255)
+            decisions.append(decide(result, 0, EDGE_THRESHOLDS, 0))
+            vector.append(sample)
+            self.push(sample)
+        self.predicted[line] = decisions
+        return vector
+
+    def aimed_sample(self, lane, focus, phase):
+        """Samples alternate between a setter and an aimed one, with two setters in a row
+        every 127 samples, so every lane is aimed in turn. A setter takes the fine part
+        of the next lane's target and the aimed sample the coarse part."""
+        codes = self.codes
+        position = self.position
+        self.position += 1
+        planned = self.planned
+        self.planned = None
+        if position % 127 % 2 == 1 and planned is not None:
+            return planned
+        if position % 127 % 2 == 0:
+            following = (lane + 1) % LANES
+            rest = self.rest(2)
+            options = [target for target in sorted(self.need[following])
+                       if (target[0] > 0) == (focus > 0)]
+            self.rng.shuffle(options)
+            for target in options:
+                for total in self.windows[target]:
+                    coarse = int(round((total - rest) / codes[0]))
+                    fine = (total - rest - codes[0] * coarse) * codes[1]
+                    if -64 <= coarse <= 63 and -64 <= fine <= 63:
+                        self.planned = coarse
+                        return fine
+        magnitude = int(self.rng.randint(30, 64))
+        return magnitude * focus * (1 if codes[0] > 0 else -1)
+
+    def greedy_sample(self, lane, focus, phase):
+        """The sample that meets a target of this lane, else one of the focus sign."""
+        codes = self.codes
+        rest = self.rest(1)
+        options = [sample for sample in range(-64, 64)
+                   if any(target in self.need[lane]
+                          for target in ffe_range_keys(codes[0] * sample + rest))]
+        if options:
+            return options[self.rng.randint(len(options))]
+        spread = self.spread[phase % len(self.spread)]
+        magnitude = int(self.rng.randint(spread, 64))
+        return magnitude * focus * (1 if codes[0] > 0 else -1)
+
+    def slicer_vector(self, line):
+        thresholds = self.thresholds
+        first_tap = self.first_tap
+        vector = []
+        decisions = []
+        for lane in range(LANES):
+            previous = self.previous
+            if previous is None:
+                # Every edge is at most 63, so z = 63 gives decision 3 after any decision
+                sample = 63
+            else:
+                following = self.need[(lane + 1) % LANES]
+                options = sorted(target for target in self.need[lane] if target[0] == previous)
+                if options:
+                    choices = [(p, k, side, self.edge[(p, k)] - side) for p, k, side in options]
+                else:
+                    choices = [(None, None, None, value) for value in range(-64, 64)]
+                scores = []
+                for choice in choices:
+                    decision = decide(choice[3], previous, thresholds, first_tap)
+                    score = sum(1 for target in following if target[0] == decision)
+                    scores.append(score)
+                top = max(scores)
+                picks = [choice for choice, score in zip(choices, scores) if score == top]
+                choice = picks[self.rng.randint(len(picks))]
+                if choice[0] is not None:
+                    self.need[lane].discard(choice[:3])
+                sample = choice[3]
+            self.previous = decide(sample, previous or 0, thresholds, first_tap)
+            decisions.append(self.previous)
+            vector.append(sample)
+            self.push(sample)
+        self.predicted[line] = decisions
+        return vector
+
+
+def run_until_covered(bench, source, limit, name):
+    for _ in range(limit):
+        if source.covered():
+            break
+        bench.run(1)
+    require(source.covered(), f"datapath_edges: {name} not covered in {limit} vectors")
+    source.idle()
+
+
+def check_predicted(bench, source):
+    for line, decisions in source.predicted.items():
+        valid, data = bench.decisions[line + 7]
+        require(valid == 1, f"datapath_edges: no decisions for line {line}")
+        for lane in range(LANES):
+            require((data >> (2 * lane)) & 3 == dm.gray(decisions[lane]),
+                    f"datapath_edges: line {line} lane {lane} not as aimed")
+
+
+def case_datapath_edges(taps):
+    source = EdgeSource(taps, 1111)
+    bench = Bench("datapath_edges", source, taps)
+    bench.start()
+
+    # FFE results near the limits on every lane, rounded both ways
+    bench.program([(THRESHOLD[k], EDGE_THRESHOLDS[k]) for k in range(3)])
+    targets = [(value, place) for value in NEAR_LIMITS for place in ("down", "up")
+               if value not in HIGH_EDGES]
+    targets += [(value, place) for value in HIGH_EDGES for place in ("below", "half")]
+    for sign in (1, -1):
+        codes = aimed_codes(taps, sign)
+        bench.program([(ffe_weight(k), code_word(codes[k])) for k in range(taps)])
+        bench.run_past_boundaries(1)
+        bench.run(2)
+        source.aim_results(codes, targets)
+        run_until_covered(bench, source, 400, f"FFE results with codes {codes}")
+
+    # FFE sums in every range beyond the limits
+    for codes in ([127] * taps, [-128] + [-127] * (taps - 1)):
+        reach = 63 * 127 * taps // 64
+        ranges = [part for part in (1, 2, 3, -2, -3, -4)
+                  if (part >= 0 and 256 * part + 64 <= reach)
+                  or (part < 0 and 256 * (part + 1) - 64 >= -reach)]
+        bench.program([(ffe_weight(k), code_word(codes[k])) for k in range(taps)])
+        bench.run_past_boundaries(1)
+        bench.run(2)
+        source.aim_ranges(codes, [(part, up) for part in ranges for up in (0, 1)],
+                          (0, 20, 40, 56))
+        run_until_covered(bench, source, 600, f"FFE ranges with codes {codes}")
+
+    # Slicer edges after every decision, each setting then its complement
+    bench.program([(ffe_weight(0), 0x4000)] + [(ffe_weight(k), 0) for k in range(1, taps)])
+    for thresholds, first_tap in SLICER_SETTINGS:
+        for settings in ((thresholds, first_tap),
+                         (tuple(1 - value for value in thresholds), -first_tap)):
+            bench.program([(THRESHOLD[k], settings[0][k]) for k in range(3)]
+                          + [(FIRST_TAP, code_word(settings[1]))])
+            bench.run_past_boundaries(1)
+            bench.run(2)
+            source.aim_slicer(*settings)
+            run_until_covered(bench, source, 120, f"slicer edges of {settings}")
+    bench.run(20)
+    check_predicted(bench, source)
+    return bench, {"aimed_vectors": len(source.predicted)}
+
+
 def release_train(bench, low_lines, first_write, registers, values):
     """rst_n pulse with a back-to-back train of core-register writes around it."""
     start = bench.line
@@ -871,6 +1195,20 @@ def case_registers(taps):
     bench.wait(slow)
     require(slow.rdata == 7 and slow.done - slow.edge == 10, "registers: slow read")
 
+    # A second request waits while the response before it is held
+    held = bench.write(THRESHOLD[1], 9, ready_delay=3)
+    waiting = bench.write(THRESHOLD[0], -9, overlap=True)
+    bench.wait(held, waiting)
+    require(waiting.started == held.edge and waiting.edge == held.done + 4,
+            f"registers: write behind a held response at {waiting.edge}, {held.done}")
+    held = bench.read(THRESHOLD[1], ready_delay=3)
+    waiting = bench.read(THRESHOLD[0], overlap=True)
+    bench.wait(held, waiting)
+    require(waiting.started == held.edge and waiting.edge == held.done + 4
+            and held.rdata == 9 and waiting.rdata == word(-9),
+            f"registers: read behind a held response at {waiting.edge}, {held.done}")
+    bench.program([(THRESHOLD[0], -32), (THRESHOLD[1], 7)])
+
     # SLVERR cases
     for address in unmapped[:8] + [ID, STATUS, SEARCH_RESULT]:
         bench.write_now(address, 0x55, dm.SLVERR)
@@ -913,6 +1251,47 @@ def case_registers(taps):
     bench.run(20)
     require(model.search_busy is False, "registers: search still busy")
     return bench, {}
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def block_sum(bench, boundary, index, first=0):
+    """LMS block sum of a weight at `boundary`, from the arrival `first` edges into the block."""
+    start = boundary - BLOCK
+    return sum(int(bench.arrivals[edge][index]) for edge in range(start + first, boundary))
+
+
+def discard_visible(bench, change, index):
+    """The update after a delay change at `change` tells the discard window of arrivals
+    change to change+7 from windows one edge late or short at either end, one edge long
+    or three edges short."""
+    arrival = {edge: int(bench.arrivals[edge][index]) for edge in range(change, change + BLOCK)}
+    kept = block_sum(bench, change + BLOCK, index, 8)
+    others = [kept + arrival[change], kept + arrival[change + 7], kept - arrival[change + 8],
+              kept + arrival[change + 5] + arrival[change + 6] + arrival[change + 7]]
+    return kept, all(sign(other) != sign(kept) for other in others)
+
+
+def trial_write(bench, edge, address, data, condition, limit=40):
+    """Places a write at `edge` relative to a coming boundary, trying later boundaries on a
+    copy of the bench until the outcome after one more block meets `condition`."""
+    for _ in range(limit):
+        boundary = bench.next_boundary() + BLOCK
+        for value in data:
+            trial = copy.deepcopy(bench)
+            trial.arrivals = {}
+            trial.write_at(boundary + edge, address, value)
+            trial.run_to(boundary + BLOCK + 1)
+            if condition(trial, boundary, value):
+                bench.arrivals = {}
+                bench.write_at(boundary + edge, address, value)
+                bench.run_to(boundary + BLOCK + 1)
+                require(condition(bench, boundary, value), f"{bench.name}: trial not repeated")
+                return boundary, value
+        bench.run(BLOCK)
+    raise CaseError(f"{bench.name}: no boundary shows the write at {address:#x}")
 
 
 def case_collisions(taps):
@@ -992,6 +1371,32 @@ def case_collisions(taps):
         if address != THRESHOLD[1]:
             bench.run_to(bench.applying_boundary(write) + 1)
         bench.read_now(address, new)
+
+    # Exact discard window of every tap
+    step = dm.DEFAULT_CONFIG["lms_step"] >> 8
+    for tap in range(4):
+        index = taps + 1 + tap
+        delays = [delay for delay in (260, 310, 370, 420, 200, 233, 289, 401)
+                  if delay != model.live_delays[tap]]
+        boundary, delay = trial_write(bench, -8, float_delay(tap), delays,
+                                      lambda trial, b, value: discard_visible(trial, b, index)[1])
+        kept = discard_visible(bench, boundary, index)[0]
+        bench.read_now(float_weight(tap), word(sign(kept) * step))
+        require(bench.line < boundary + 2 * BLOCK, "collisions: discard read-back too late")
+
+    # Writes handshaken two edges before a boundary apply there once
+    boundary, value = trial_write(bench, -2, FIRST_TAP, [0x0240, -0x0180],
+                                  lambda trial, b, value: block_sum(trial, b + BLOCK, taps) != 0)
+    moved = dm.lms_move(value, block_sum(bench, boundary + BLOCK, taps), 1, step)
+    bench.read_now(FIRST_TAP, word(moved))
+    require(bench.line < boundary + 2 * BLOCK, "collisions: first-tap read-back too late")
+    boundary, delay = trial_write(bench, -2, float_delay(2), [333, 251],
+                                  lambda trial, b, value: block_sum(trial, b + BLOCK,
+                                                                    taps + 3, 8) != 0)
+    kept = block_sum(bench, boundary + BLOCK, taps + 3, 8)
+    bench.read_now(float_weight(2), word(sign(kept) * step))
+    require(bench.line < boundary + 2 * BLOCK, "collisions: delay read-back too late")
+    bench.read_now(float_delay(2), delay)
     bench.run(40)
     return bench, {}
 
@@ -1114,6 +1519,141 @@ def case_search_twice(taps):
     return bench, {"second_offset": result[2]}
 
 
+# ----------------------------------------------------------------------------
+# Searches over designed decision and error signs
+# ----------------------------------------------------------------------------
+
+CAPTURE_SYMBOLS = dm.CAPTURE_WORDS * LANES
+
+# With the default configuration z = x, the decision is high for 10 and 20 and
+# the error e = z - 16 * level(d) is negative for 10 and -20
+SIGN_SAMPLES = {(1, 1): 20, (1, -1): 10, (-1, 1): -10, (-1, -1): -20}
+
+
+def flat_signs():
+    """Alternating decision signs and no negative error: every correlation is 0."""
+    symbol = np.arange(CAPTURE_SYMBOLS)
+    return np.where(symbol % 2 == 0, 1, -1), np.ones(CAPTURE_SYMBOLS, dtype=np.int64)
+
+
+def planted_signs(seed, offsets, sizes):
+    """Random signs, with the error signs of `sizes` symbols copied from the decision
+    signs at each of the `offsets`, so they rank by size above the others."""
+    rng = np.random.RandomState(seed)
+    decisions = rng.choice([-1, 1], size=CAPTURE_SYMBOLS)
+    errors = rng.choice([-1, 1], size=CAPTURE_SYMBOLS)
+    symbols = np.arange(dm.CORRELATION_FIRST, CAPTURE_SYMBOLS)
+    rng.shuffle(symbols)
+    position = 0
+    for offset, size in zip(offsets, sizes):
+        chosen = symbols[position:position + size]
+        position += size
+        errors[chosen] = decisions[chosen - dm.DELAY_MIN - offset]
+    return decisions, errors
+
+
+def signs_to_search(decisions, errors):
+    """Captured samples and the correlation that the search must find in them."""
+    samples = np.array([SIGN_SAMPLES[(int(d), int(e))] for d, e in zip(decisions, errors)],
+                       dtype=np.int64).reshape(dm.CAPTURE_WORDS, LANES)
+    indexes = np.where(decisions > 0, 2, 1).reshape(dm.CAPTURE_WORDS, LANES)
+    negative = (errors < 0).astype(np.int64).reshape(dm.CAPTURE_WORDS, LANES)
+    return samples, dm.correlate(indexes, negative)
+
+
+def result_word(offset, magnitude, tap):
+    return offset | (magnitude << 8) | (tap << 24) | (1 << 26) | (1 << 27)
+
+
+def case_search_rank(taps):
+    plan = []
+
+    def pattern(line):
+        for first, samples in plan:
+            if first <= line < first + dm.CAPTURE_WORDS:
+                return samples[line - first]
+        return np.zeros(LANES, dtype=np.int64)
+
+    bench = Bench("search_rank", PatternSource(pattern), taps)
+    model = bench.model
+    bench.start()
+    hold = 3
+    bench.program([(SEARCH_HOLD, hold), (CTRL, 0x8)]
+                  + [(float_delay(t), dm.DELAY_MIN + (t + 1) % 4) for t in range(4)])
+
+    # Four searches in a row: all correlations 0 with offsets 0 to 3 held, then
+    # five planted offsets in three arrival orders, with the four strongest held
+    # twice and the three strongest once
+    designs = [(flat_signs(), 4),
+               (planted_signs(103, [36, 125, 132, 149, 154], [2600, 4000, 3300, 1900, 1200]), 4),
+               (planted_signs(211, [0, 1, 2, 3, 4], [4000, 1900, 1200, 3300, 2600]), 4),
+               (planted_signs(213, [0, 1, 2, 3, 185], [1200, 1900, 4000, 2600, 3300]), 3)]
+    first = bench.next_boundary() + 2 * BLOCK
+    ends = []
+    ranks = []
+    for number, ((decisions, errors), held) in enumerate(designs):
+        start = first + number * dm.SEARCH_CYCLES
+        samples, correlation = signs_to_search(decisions, errors)
+        plan.append((start, samples))
+        ends.append(start + dm.SEARCH_CYCLES)
+        order = [int(offset) for offset in np.argsort(-np.abs(correlation), kind="stable")]
+        ranks.append((order, correlation, held))
+    require(not np.abs(ranks[0][1]).any(), "search_rank: flat design has a correlation")
+    for order, correlation, held in ranks[1:]:
+        magnitude = np.abs(correlation)
+        require(magnitude[order[4]] > magnitude[order[5]] + 200,
+                "search_rank: planted offsets not clear of the others")
+    bench.write_at(first - 8, SEARCH_CTRL, 1)
+    bench.run_to(first + 1)
+    require(bench.events("search_start")[0][1] == first, "search_rank: start boundary")
+
+    # First end: the lowest free offset of equal magnitudes, tap 0 moves
+    bench.run_to(ends[0] + 1)
+    bench.read_now(SEARCH_RESULT, result_word(4, 0, 0))
+    bench.read_now(float_delay(0), dm.DELAY_MIN + 4)
+
+    # Second end: tap 1 reached hold 0 one boundary before, tap 0 has 1 left
+    order = ranks[1][0]
+    end = ends[1]
+    for tap, edge in [(1, end - BLOCK * (hold + 1) - 8), (0, end - BLOCK * hold - 8),
+                      (2, end - BLOCK * (hold - 1) - 12)]:
+        access = bench.write_at(edge, float_delay(tap), dm.DELAY_MIN + order[tap])
+        bench.wait(access)
+    bench.write(float_delay(3), dm.DELAY_MIN + order[3])
+    bench.run_to(end - 1)
+    require(model.hold == [1, 0, 2, 2] and not any(d is not None for d in model.pending_delays),
+            f"search_rank: hold counters {model.hold} before the second end")
+    bench.run_to(end + 1)
+    magnitude = int(abs(ranks[1][1][order[4]]))
+    bench.read_now(SEARCH_RESULT, result_word(order[4], magnitude, 1))
+    bench.read_now(float_delay(1), dm.DELAY_MIN + order[4])
+
+    # Later ends: the strongest offsets held, tap 0 moves to the next strongest
+    for number in (2, 3):
+        order, correlation, held = ranks[number]
+        chosen = order[:held] + [250, 251][:4 - held]
+        rotations = [chosen[turn:] + chosen[:turn] for turn in range(4)]
+        offsets = next((rotation for rotation in rotations
+                        if all(dm.DELAY_MIN + offset != delay
+                               for offset, delay in zip(rotation, model.live_delays))), None)
+        require(offsets is not None, "search_rank: every tap order rewrites a delay")
+        for tap in range(4):
+            bench.write_now(float_delay(tap), dm.DELAY_MIN + offsets[tap])
+        if number == 3:
+            bench.write_now(CTRL, 0)
+        bench.run_to(ends[number] + 1)
+        magnitude = int(abs(correlation[order[held]]))
+        bench.read_now(SEARCH_RESULT, result_word(order[held], magnitude, 0))
+        bench.read_now(float_delay(0), dm.DELAY_MIN + order[held])
+    bench.read_now(SEARCH_CTRL, 0x00040400)
+
+    # Every search saw the designed correlation
+    for event, (order, correlation, held) in zip(bench.events("search_end"), ranks):
+        require(np.array_equal(event[5], correlation), "search_rank: captured signs differ")
+    bench.run(20)
+    return bench, {"offsets": [event[2] for event in bench.events("search_end")]}
+
+
 CASES = [
     ("workload", case_workload,
      "Sustained PAM4 traffic through a channel with a first post-cursor, a second "
@@ -1133,6 +1673,15 @@ CASES = [
      "FFE sums beyond the 9-bit range both ways, floating weights of -128 and 127 with "
      "decisions 0 and 3 so that z reaches -1792 and +1791, extreme thresholds, first tap "
      "and data level, and LMS weights driven into both rails with a step of 255."),
+    ("datapath_edges", case_datapath_edges,
+     "Samples chosen lane by lane so that every lane's FFE result lands on 255 - 2^k for "
+     "k = 0 to 7, with the rounded-off fraction below one half and within 4/64 above it, "
+     "and on both limits and just beyond them rounded both ways, with coefficient sets of "
+     "both signs and thresholds at -255, 0 and 255. Then FFE sums in every range of 256 "
+     "beyond the limits that the coefficients reach. Then four threshold and first-tap "
+     "settings, each followed by its complement (1 - th, -h), with z on every slicer edge "
+     "th[k] + h * level(p) and one below it after each decision p, on every lane, so that "
+     "every bit of every slicer offset decides a decision both ways."),
     ("reset_core", case_reset_core,
      "rst_n alone in mid-traffic after weights adapted and a search started. Accesses "
      "inside the reset, every weight, delay and the search state read back at their start "
@@ -1152,12 +1701,18 @@ CASES = [
      "extension, ignored address bits 1:0, held bready and rready, and every SLVERR case: "
      "unmapped addresses (read data 0), writes to ID, STATUS and SEARCH_RESULT, core-"
      "register writes while the core is in reset, and FLOAT_DELAY values outside 192 to "
-     "447."),
+     "447. A write and a read each hold their response for three axi cycles while the "
+     "next request of the channel waits with its valid high, so the ready must stay low "
+     "until the response is taken."),
     ("collisions", case_collisions,
      "Requests that meet without a search: a software write against the LMS update of "
      "the same weight at one boundary, two writes in one block and across a boundary, a "
      "delay write without a weight write (weight to 0, discard window), delay and weight "
-     "writes at one boundary, and a read and a write of one register at one edge."),
+     "writes at one boundary, and a read and a write of one register at one edge. Then a "
+     "delay write to each tap placed where the sign of the next update of its weight "
+     "differs for a discard window one edge late or short at either end, one edge long or "
+     "three edges short, and a first-tap write and a delay write handshaken two edges "
+     "before a boundary, whose next LMS update shows that each was applied only once."),
     ("search_move", case_search_move,
      "One search on a channel with a cancelled reflection at 230 UI and a strong "
      "uncancelled one at 333 UI. A second start while busy is ignored. The idle tap 1 moves "
@@ -1171,6 +1726,16 @@ CASES = [
      "the move, so tap 1 moves to 300 UI. In the second search the offset held by tap 1 is "
      "excluded although it is still the strongest (DR-6), and SEARCH_HOLD keeps tap 1 from "
      "being chosen again, so tap 2 moves."),
+    ("search_rank", case_search_rank,
+     "Four searches in a row over designed decision and error signs. The first has every "
+     "correlation at 0 with offsets 0 to 3 held, so the lowest free offset of a tie of "
+     "all 256 is chosen, and a lane miscounted by the correlator at any offset changes "
+     "the choice. The others plant five strong offsets that arrive in three different "
+     "orders, so entries are inserted and shifted at every rank while the list fills and "
+     "after, and hold the four strongest twice, so the fifth is chosen, and the three "
+     "strongest once. SEARCH_HOLD is 3, and at the second end tap 0 has a hold count of "
+     "1 and tap 1 reached 0 one boundary before, so tap 1 moves. SEARCH_RESULT is read "
+     "after each search."),
 ]
 
 ASSUMPTIONS = [
