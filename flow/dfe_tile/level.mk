@@ -1,0 +1,122 @@
+# ============================================================================
+# level.mk
+# Make targets of the dfe_tile partition flow
+# ============================================================================
+
+TILE_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_REPO      := $(abspath $(TILE_LEVEL_DIR)/../..)
+
+# Leave the including Makefile's default goal alone
+TILE_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      ?= build
+TILE_CORES ?= 8
+
+# A relative BUILD counts from the repository root
+TILE_BUILD := $(if $(filter /%,$(BUILD)),$(BUILD),$(TILE_REPO)/$(BUILD))
+TILE_WORK  := $(TILE_BUILD)/dfe_tile
+
+# ============================================================================
+# Results
+# ============================================================================
+
+TILE_RESULTS       := $(TILE_WORK)/results/asap7/dfe_tile/base
+TILE_SYNTH_NETLIST := $(TILE_WORK)/synth.v
+TILE_FLOORPLAN_ODB := $(TILE_WORK)/floorplan.odb
+TILE_PLACED_ODB    := $(TILE_WORK)/placed.odb
+TILE_PLACED_SDC    := $(TILE_WORK)/placed.sdc
+TILE_CONFIG        := $(TILE_LEVEL_DIR)/config.mk
+
+# ============================================================================
+# Stage keys
+# ============================================================================
+
+# Each stage is keyed on the content of its inputs and of the stage before,
+# so a stage reruns when any input changes, whatever the file dates. The
+# ORFS targets below always run their steps; ORFS's own date rules are not
+# used. config.mk is cut at its ruled stage titles, so that a placement
+# setting does not rerun synthesis. An update of the installed tools is seen
+# through their version strings only.
+TILE_RTL := $(TILE_REPO)/rtl/dfe_pkg.sv $(TILE_REPO)/rtl/dfe_tile.sv \
+            $(sort $(wildcard $(TILE_REPO)/rtl/tile_*.sv))
+TILE_SDC := $(TILE_REPO)/constraints/dfe_tile_func.sdc \
+            $(TILE_REPO)/constraints/dfe_tile_shift.sdc
+
+TILE_FLOORPLAN_HOOKS := $(addprefix $(TILE_LEVEL_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl) \
+                        $(TILE_REPO)/flow/common/scan.tcl
+TILE_PLACE_HOOKS     := $(addprefix $(TILE_LEVEL_DIR)/,scan_stitch.tcl) \
+                        $(TILE_REPO)/flow/common/scan.tcl
+
+tile_config_until = awk '/^\# $(1)$$/ { exit } { print }' $(TILE_CONFIG)
+tile_hash         = sha256sum | cut -c1-16
+
+TILE_KEY_SYNTH := $(shell { cat $(TILE_RTL) $(TILE_SDC) $(TILE_LEVEL_DIR)/level.mk; \
+                    $(call tile_config_until,Floorplan); \
+                    yosys -V; openroad -version; echo $(FLOW_HOME); } | $(tile_hash))
+TILE_KEY_FLOORPLAN := $(shell { echo $(TILE_KEY_SYNTH); cat $(TILE_FLOORPLAN_HOOKS); \
+                        $(call tile_config_until,Placement); } | $(tile_hash))
+TILE_KEY_PLACE := $(shell { echo $(TILE_KEY_FLOORPLAN); cat $(TILE_PLACE_HOOKS) $(TILE_CONFIG); } | $(tile_hash))
+
+TILE_STAMPS          := $(TILE_WORK)/stamps
+TILE_SYNTH_STAMP     := $(TILE_STAMPS)/synth-$(TILE_KEY_SYNTH)
+TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan-$(TILE_KEY_FLOORPLAN)
+TILE_PLACE_STAMP     := $(TILE_STAMPS)/place-$(TILE_KEY_PLACE)
+
+# ============================================================================
+# ORFS call
+# ============================================================================
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. Synthesis also
+# bars the scan registers and DFFHQx4, which has no scan twin, so every
+# register maps to DFFHQN. Later stages may size the scan registers, in LVT
+# only, so that resizing does not move registers to a slower Vt.
+TILE_DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            FLOW_HOME=$(FLOW_HOME) \
+            DESIGN_CONFIG=$(TILE_CONFIG) \
+            WORK_HOME=$(TILE_WORK) \
+            NUM_CORES=$(TILE_CORES)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-clean
+
+tile-synth: $(TILE_SYNTH_STAMP)
+tile-floorplan: $(TILE_FLOORPLAN_STAMP)
+tile-place: $(TILE_PLACE_STAMP)
+
+$(TILE_SYNTH_STAMP):
+	rm -rf $(TILE_STAMPS)
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE_SYNTH)' clean_synth
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE_SYNTH)' synth
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_SYNTH_NETLIST)
+	mkdir -p $(TILE_STAMPS)
+	touch $@
+
+$(TILE_FLOORPLAN_STAMP): | $(TILE_SYNTH_STAMP)
+	rm -f $(TILE_STAMPS)/floorplan-* $(TILE_STAMPS)/place-*
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-floorplan
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_FLOORPLAN_ODB)
+	touch $@
+
+$(TILE_PLACE_STAMP): | $(TILE_FLOORPLAN_STAMP)
+	rm -f $(TILE_STAMPS)/place-*
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_PLACED_ODB)
+	cp $(TILE_RESULTS)/3_place.sdc $(TILE_PLACED_SDC)
+	touch $@
+
+# Floorplan and scan targets on the placed tile
+tile-check: $(TILE_PLACE_STAMP)
+	CHECK_ODB=$(TILE_PLACED_ODB) CHECK_CONFIG=$(TILE_CONFIG) \
+	  openroad -no_init -no_splash -exit $(TILE_REPO)/scripts/check_floorplan.tcl
+
+tile-clean:
+	rm -rf $(TILE_WORK)
+
+.DEFAULT_GOAL := $(TILE_SAVED_GOAL)
