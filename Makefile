@@ -30,10 +30,10 @@ cases-check:
 # Lock, design, benches and mutants of both levels
 bench: bench-tile bench-top
 
-bench-tile:
+bench-tile: cases-check
 	$(SIGNOFF) run signoff/dfe_tile.toml --only lock,design,bench,coverage,mutants
 
-bench-top:
+bench-top: cases-check
 	$(SIGNOFF) run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing
@@ -42,5 +42,8 @@ early: early-tile early-top
 early-tile: tile-place
 	$(SIGNOFF) run signoff/dfe_tile.toml --early $(TILE_PLACED_ODB)
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/dfe_top.toml --early $(TOP_BUILD)/synth.v
+# The top reads the tile's views, which exist only after tile-abstract, so
+# its variables are evaluated in a make of its own.
+early-top: tile-abstract
+	$(MAKE) --no-print-directory top-synth
+	$(SIGNOFF) run signoff/dfe_top.toml --early $(TOP_BUILD)/orfs/results/asap7/dfe_top/base/1_synth.v

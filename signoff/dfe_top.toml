@@ -4,9 +4,9 @@ patience = 4
 related_clocks = [["core", "axi"]]
 
 [files]
-synth = "build/dfe_top/results/1_synth.v"
-odb = "build/dfe_top/results/6_final.odb"
-gds = "build/dfe_top/results/6_final.gds"
+synth = "build/dfe_top/orfs/results/asap7/dfe_top/base/1_synth.v"
+odb = "build/dfe_top/orfs/results/asap7/dfe_top/base/6_final.odb"
+gds = "build/dfe_top/orfs/results/asap7/dfe_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +25,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "dfe_tile"
-lef = "build/dfe_tile/results/dfe_tile.lef"
-gds = "build/dfe_tile/results/6_final.gds"
-lib = { slow = "build/dfe_tile/results/dfe_tile_slow.lib", fast = "build/dfe_tile/results/dfe_tile_fast.lib" }
+lef = "build/dfe_tile/dfe_tile.lef"
+gds = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.gds"
+lib = { slow = "build/dfe_tile/dfe_tile_slow.lib", fast = "build/dfe_tile/dfe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

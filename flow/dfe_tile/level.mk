@@ -62,6 +62,7 @@ TILE_STAMPS          := $(TILE_WORK)/stamps
 TILE_SYNTH_STAMP     := $(TILE_STAMPS)/synth-$(TILE_KEY_SYNTH)
 TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan-$(TILE_KEY_FLOORPLAN)
 TILE_PLACE_STAMP     := $(TILE_STAMPS)/place-$(TILE_KEY_PLACE)
+TILE_ABSTRACT_STAMP  := $(TILE_STAMPS)/abstract-$(TILE_KEY_PLACE)
 
 # ============================================================================
 # ORFS call
@@ -84,11 +85,12 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Targets
 # ============================================================================
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-clean
 
 tile-synth: $(TILE_SYNTH_STAMP)
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
 tile-place: $(TILE_PLACE_STAMP)
+tile-abstract: $(TILE_ABSTRACT_STAMP)
 
 $(TILE_SYNTH_STAMP):
 	rm -rf $(TILE_STAMPS)
@@ -109,6 +111,17 @@ $(TILE_PLACE_STAMP): | $(TILE_FLOORPLAN_STAMP)
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-place
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_PLACED_ODB)
 	cp $(TILE_RESULTS)/3_place.sdc $(TILE_PLACED_SDC)
+	touch $@
+
+# Views of the placed tile for the top, one corner a session, since with
+# both corners loaded the fast view takes the slow clock-to-output
+$(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
+	rm -f $(TILE_STAMPS)/abstract-*
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	cp $(TILE_RESULTS)/dfe_tile.lef $(TILE_WORK)/dfe_tile.lef
+	cp $(TILE_RESULTS)/dfe_tile_slow.lib $(TILE_WORK)/dfe_tile_slow.lib
+	cp $(TILE_RESULTS)/dfe_tile_fast.lib $(TILE_WORK)/dfe_tile_fast.lib
 	touch $@
 
 # Floorplan and scan targets on the placed tile

@@ -1,0 +1,104 @@
+# ============================================================================
+# dfe_top_func.sdc
+# Functional-mode constraints of dfe_top, in ps and fF
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core -period 1204.7 [get_ports clk]
+create_clock -name axi  -period 2409.4 [get_ports s_axi_aclk]
+
+# The axi pin comes from a divider outside the block and may lag clk by up to
+# 30 ps. The window is modelled as source latency, so every crossing between
+# core and axi is timed at both ends of it.
+set_clock_latency -source -min 0  [get_clocks axi]
+set_clock_latency -source -max 30 [get_clocks axi]
+
+set_clock_uncertainty -setup 36 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories have one timing view for every corner, so their own delays
+# carry 10% each way in its place.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in the functional mode. Holding scan_en low times the
+# functional inputs of the scan flops and the clock gates as the design runs.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Boundary
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core]
+set axi_outside  [at_mean_arrival axi]
+
+# ----------------------------------------------------------------------------
+# core: samples, reset, decisions
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$core_outside -max 540 [get_ports {sample_data[*]}]
+set_input_delay {*}$core_outside -min 0   [get_ports {sample_data[*]}]
+
+# rst_n comes from a register of the lane's reset control and feeds only the
+# first reset stage in the south band, so it is given half the cycle.
+set_input_delay {*}$core_outside -max 600 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0   [get_ports rst_n]
+
+set_output_delay {*}$core_outside -max 480 [get_ports {decision_data[*] decision_valid}]
+set_output_delay {*}$core_outside -min 0   [get_ports {decision_data[*] decision_valid}]
+
+# ----------------------------------------------------------------------------
+# core: scan chains 0 to 70
+# ----------------------------------------------------------------------------
+
+# The scan ports are static while scan_en is low. They get 600 ps, so
+# that no path through them is left unconstrained.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain <= 70} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set_input_delay  {*}$core_outside -max 600 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 600 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+# ----------------------------------------------------------------------------
+# axi: AXI4-Lite slave
+# ----------------------------------------------------------------------------
+
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+
+set_input_delay  {*}$axi_outside -max 1200 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0    $axi_inputs
+set_output_delay {*}$axi_outside -max 1200 $axi_outputs
+set_output_delay {*}$axi_outside -min 0    $axi_outputs
+
+# ----------------------------------------------------------------------------
+# axi: scan chain 71
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$axi_outside -max 600 [get_ports {scan_in[71]}]
+set_input_delay  {*}$axi_outside -min 0   [get_ports {scan_in[71]}]
+set_output_delay {*}$axi_outside -max 600 [get_ports {scan_out[71]}]
+set_output_delay {*}$axi_outside -min 0   [get_ports {scan_out[71]}]

@@ -1,0 +1,164 @@
+# ============================================================================
+# level.mk
+# dfe_top flow targets from synthesis to global route
+# ============================================================================
+
+TOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW  := $(TOP_ROOT)/flow/dfe_top
+
+# Leave the including Makefile's default goal alone
+TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
+
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES ?= 4
+
+# A relative BUILD counts from the repository root
+TOP_BUILD = $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_top
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# RTL from the design's file list; the tile and memory sources in it are
+# replaced by their Liberty views in synthesis.
+TOP_DESIGN_JSON ?= $(TOP_ROOT)/designs/dfe_top.json
+TOP_DESIGN_FILES ?= $(shell cd $(TOP_ROOT) && python3 -c 'import json, os; \
+  files = json.load(open("$(TOP_DESIGN_JSON)"))["files"]; \
+  print(" ".join(os.path.abspath(f) for f in files))' || echo "MISSING_FILE_LIST")
+
+# The tile's own sources are left out: read_slang keeps a blackboxed
+# module's genvars as parameters, which the Liberty cell then lacks.
+TOP_SYNTH_EXCLUDE ?= dfe_tile.sv tile_%.sv fakeram_%
+TOP_VERILOG_FILES ?= $(foreach file,$(TOP_DESIGN_FILES),$(if $(filter $(TOP_SYNTH_EXCLUDE),$(notdir $(file))),,$(file)))
+
+# Tile abstract from the tile's generate_abstract
+TOP_TILE_VIEWS    ?= $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_tile
+TOP_TILE_LEF      ?= $(firstword $(shell find $(TOP_TILE_VIEWS) -name dfe_tile.lef 2>/dev/null | sort))
+TOP_TILE_LIB_SLOW ?= $(firstword $(shell find $(TOP_TILE_VIEWS) -name 'dfe_tile_slow.lib' 2>/dev/null | sort))
+TOP_TILE_LIB_FAST ?= $(firstword $(shell find $(TOP_TILE_VIEWS) -name 'dfe_tile_fast.lib' 2>/dev/null | sort))
+
+TOP_SDC = $(TOP_ROOT)/constraints/dfe_top_func.sdc $(TOP_ROOT)/constraints/dfe_top_shift.sdc
+
+# The platform sets its own list, so scan-less DFFHQx4 is barred here
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(TOP_BUILD) \
+  RESULTS_DIR=$(TOP_BUILD)/results \
+  LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_BUILD)/reports \
+  OBJECTS_DIR=$(TOP_BUILD)/objects \
+  NUM_CORES=$(TOP_CORES) \
+  TOP_ROOT=$(TOP_ROOT) \
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" \
+  TOP_TILE_LEF=$(TOP_TILE_LEF) \
+  TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
+  TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_STAMPS  = $(TOP_BUILD)/stamps
+TOP_CLOCK   = date +%s
+
+# A stamp holds the hash of a stage's inputs (files, settings and the output
+# of a command) and is rewritten only when that hash changes, so a stage
+# reruns on a change of content, not of time.
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; $(or $(3),true); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "dfe_top: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# config.mk up to one of its ruled titles, so that a placement setting does
+# not rerun synthesis
+top_config_until = awk '/^\# $(1)$$/ { exit } { print }' $(TOP_FLOW)/config.mk
+
+# A product is replaced only when its content differs
+define top_keep
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+.PHONY: top-synth top-floorplan top-place top-grt top-check-inputs top-force
+
+top-synth:     $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place:     $(TOP_STAMPS)/place.done
+top-grt:       $(TOP_STAMPS)/grt.done
+
+top-force:
+
+top-check-inputs:
+	@test -n "$(TOP_TILE_LEF)"      || { echo "dfe_top: no dfe_tile.lef under $(TOP_TILE_VIEWS)"; exit 1; }
+	@test -n "$(TOP_TILE_LIB_SLOW)" || { echo "dfe_top: no dfe_tile_slow.lib under $(TOP_TILE_VIEWS)"; exit 1; }
+	@test -n "$(TOP_TILE_LIB_FAST)" || { echo "dfe_top: no dfe_tile_fast.lib under $(TOP_TILE_VIEWS)"; exit 1; }
+	@for file in $(TOP_VERILOG_FILES) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST) $(TOP_SDC); do \
+	  test -f $$file || { echo "dfe_top: missing input $$file"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/synth.sha: top-check-inputs top-force
+	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_TILE_LIB_SLOW),$(TOP_DONT_USE) $(TOP_SYNTH_EXCLUDE) $(FLOW_HOME),$(call top_config_until,Floorplan); yosys -V; openroad -version)
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && \
+	echo "synth $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/synth.time
+	$(call top_keep,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_synth.v)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, pins, scan flops, macros, regions, power grid
+# ----------------------------------------------------------------------------
+
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,plan.tcl outline.tcl pins.tcl scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl) \
+                        $(TOP_ROOT)/flow/common/scan.tcl
+
+$(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/1_synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_FAST),,$(call top_config_until,Placement))
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
+	@start=$$($(TOP_CLOCK)); \
+	TOP_FLOW=$(TOP_FLOW) TOP_OUTLINE_FILE=$(TOP_BUILD)/outline.txt \
+	TOP_OUTLINE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_TILE_LEF) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	openroad -exit -no_init -no_splash $(TOP_FLOW)/outline.tcl && \
+	$(TOP_ORFS) do-floorplan DIE_AREA="$$(sed -n 1p $(TOP_BUILD)/outline.txt)" CORE_AREA="$$(sed -n 2p $(TOP_BUILD)/outline.txt)" && \
+	echo "floorplan $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/floorplan.time
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Placement: regions, scan stitching, repair, reports
+# ----------------------------------------------------------------------------
+
+TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl region_members.tcl report_place.tcl) \
+                    $(TOP_ROOT)/flow/common/scan.tcl
+
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS) $(TOP_FLOW)/config.mk,)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) do-place && \
+	echo "place $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/place.time
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=top_report_place TOP_REPORT_DIR=$(TOP_BUILD)/reports
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Global route at the planned spine
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/place.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(addprefix $(TOP_FLOW)/,plan.tcl grt.tcl pictures.tcl config.mk),)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/grt.tcl RUN_LOG_NAME_STEM=top_grt TOP_REPORT_DIR=$(TOP_BUILD)/reports && \
+	echo "grt $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/grt.time
+	@touch $@
+
+.DEFAULT_GOAL := $(TOP_SAVED_GOAL)

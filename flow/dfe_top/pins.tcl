@@ -1,0 +1,115 @@
+# ============================================================================
+# pins.tcl
+# Pin placement of dfe_top by interface and edge
+# ============================================================================
+
+source $::env(TOP_FLOW)/plan.tcl
+set geometry [plan_geometry]
+dict with geometry {}
+
+set placed_ports {}
+
+proc bus_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc constrain {names edge low high {ordered 0}} {
+  upvar placed_ports placed_ports
+  set region [format "%s:%.3f-%.3f" $edge $low $high]
+  set_io_pin_constraint -pin_names $names -region $region
+  if {$ordered} {
+    set_io_pin_constraint -group -order -pin_names $names
+  }
+  lappend placed_ports {*}$names
+  puts "pins: [llength $names] on $region"
+}
+
+# Samples on the west edge, level with the tile rows that take them
+set above {}
+set below {}
+for {set lane 0} {$lane < 64} {incr lane} {
+  lassign [plan_tile_slot [expr {$lane / 4}]] column row
+  for {set bit [expr {7 * $lane}]} {$bit < 7 * $lane + 7} {incr bit} {
+    if {$row >= 2} {
+      lappend above "sample_data\[$bit\]"
+    } else {
+      lappend below "sample_data\[$bit\]"
+    }
+  }
+}
+constrain $below left [lindex $south_band 3] $spine_low 1
+constrain $above left $spine_high $height 1
+
+# Decisions on the east edge, above and below the memory stack
+set lower {}
+set upper {}
+foreach name [bus_bits {decision_data[*]}] {
+  regexp {\[([0-9]+)\]} $name -> bit
+  if {$bit < 64} {
+    lappend lower $name
+  } else {
+    lappend upper $name
+  }
+}
+lappend upper decision_valid
+constrain $lower right [lindex $east_band_low 1] [lindex $east_band_low 3] 1
+constrain $upper right [lindex $east_band_high 1] [lindex $east_band_high 3] 1
+
+# Clocks, reset and scan enable at the foot of the centre channel, where
+# the clock trunk starts
+constrain {clk s_axi_aclk rst_n scan_en} bottom [expr {$center_channel - 3.0}] [expr {$center_channel + 3.0}]
+
+# AXI4-Lite beside them, inputs west and outputs east, with chain 71
+set axi_inputs [concat s_axi_aresetn s_axi_awvalid [bus_bits {s_axi_awaddr[*]}] s_axi_wvalid \
+  [bus_bits {s_axi_wdata[*]}] s_axi_bready s_axi_arvalid [bus_bits {s_axi_araddr[*]}] s_axi_rready {scan_in[71]}]
+set axi_outputs [concat s_axi_awready s_axi_wready s_axi_bvalid [bus_bits {s_axi_bresp[*]}] \
+  s_axi_arready s_axi_rvalid [bus_bits {s_axi_rdata[*]}] [bus_bits {s_axi_rresp[*]}] {scan_out[71]}]
+set pin_pitch 0.75
+set axi_west [expr {$center_channel - 4.0 - $pin_pitch * [llength $axi_inputs]}]
+set axi_east [expr {$center_channel + 4.0 + $pin_pitch * [llength $axi_outputs]}]
+constrain $axi_inputs bottom $axi_west [expr {$center_channel - 4.0}] 1
+constrain $axi_outputs bottom [expr {$center_channel + 4.0}] $axi_east 1
+
+# Tile chains under their tile column, clear of the AXI4-Lite pins
+for {set c 0} {$c < 4} {incr c} {
+  set names {}
+  for {set j [expr {4 * $c}]} {$j < 4 * $c + 4} {incr j} {
+    for {set chain [expr {4 * $j}]} {$chain < 4 * $j + 4} {incr chain} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  set low  [lindex $column_x $c]
+  set high [expr {$low + $tile_width}]
+  if {$c == 1} {
+    set high [expr {$axi_west - 1.0}]
+  } elseif {$c == 2} {
+    set low [expr {$axi_east + 1.0}]
+  }
+  constrain $names bottom $low $high 1
+}
+
+# Top chains 64 to 70 spread along the south edge; scan_stitch.tcl cuts the
+# core registers into strips in the same order
+for {set k 0} {$k < 7} {incr k} {
+  set chain [expr {64 + $k}]
+  set x [expr {$width * ($k + 0.5) / 7.0}]
+  constrain [list "scan_in\[$chain\]" "scan_out\[$chain\]"] bottom [expr {$x - 1.5}] [expr {$x + 1.5}] 1
+}
+
+# Every port belongs to one interface above
+set missing {}
+foreach port [get_ports *] {
+  if {[get_name $port] ni $placed_ports} {
+    lappend missing [get_name $port]
+  }
+}
+if {[llength $missing]} {
+  error "pins: ports without an interface constraint: $missing"
+}
+
+# M4 on the west and east edges, M5 on the south edge
+place_pins -hor_layers M4 -ver_layers M5

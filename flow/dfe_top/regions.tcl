@@ -1,0 +1,159 @@
+# ============================================================================
+# regions.tcl
+# Placement regions of the port registers, register bank and spine
+# ============================================================================
+
+source $::env(TOP_FLOW)/plan.tcl
+set geometry [plan_geometry]
+dict with geometry {}
+set block [ord::get_db_block]
+
+proc members {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# A box keeps clear of the macro halos and ends on the site and row grid, so
+# that every point of it can hold a cell.
+proc row_box {box} {
+  lassign $box x0 y0 x1 y1
+  set core [[ord::get_db_block] getCoreArea]
+  set halo $::env(MACRO_ROWS_HALO_Y)
+  set site 0.054
+  set row 0.270
+  if {$x0 > [ord::dbu_to_microns [$core xMin]] + 1e-3} { set x0 [expr {$x0 + $halo}] }
+  if {$y0 > [ord::dbu_to_microns [$core yMin]] + 1e-3} { set y0 [expr {$y0 + $halo}] }
+  if {$x1 < [ord::dbu_to_microns [$core xMax]] - 1e-3} { set x1 [expr {$x1 - $halo}] }
+  if {$y1 < [ord::dbu_to_microns [$core yMax]] - 1e-3} { set y1 [expr {$y1 - $halo}] }
+  return [list [expr {ceil($x0 / $site - 1e-6) * $site}] [expr {ceil($y0 / $row - 1e-6) * $row}] \
+               [expr {floor($x1 / $site + 1e-6) * $site}] [expr {floor($y1 / $row + 1e-6) * $row}]]
+}
+
+# Members must lie inside; buffers and other cells may use the space too,
+# since repair and clock buffers join no group.
+proc make_region {name boxes insts} {
+  set block [ord::get_db_block]
+  if {![llength $insts]} {
+    error "regions: region $name has no members"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set box_area 0.0
+  foreach box $boxes {
+    lassign [row_box $box] x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  set area [cell_area $insts]
+  puts [format "regions: %-16s %6d cells %8.1f um2 in %8.1f um2 (%.0f%%)" \
+    $name [llength $insts] $area $box_area [expr {100.0 * $area / $box_area}]]
+}
+
+# Sample port registers in the west band, beside the pins
+make_region sample_ports [list $west_band] [members {u_sample_input/*}]
+
+# Decision output registers in the east band beside their pins: lanes 0 to
+# 31 below the memories, lanes 32 to 63 and the valid chain above them. The
+# Gray coding of a lane follows the register it feeds.
+proc driver_of {iterm_or_net} {
+  foreach iterm [$iterm_or_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The port's register and the buffers or inverters between them
+proc port_register {port} {
+  set cells {}
+  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$inst ne "NULL" && ![string match SDFH* [[$inst getMaster] getName]] && [llength $cells] < 4} {
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [driver_of [$iterm getNet]]
+        break
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "regions: no register drives $port"
+  }
+  return [concat $cells [list $inst]]
+}
+
+# Gray coding ahead of a register, within the decision output unit
+proc fanin_cells {inst depth} {
+  set found {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set source [driver_of [$iterm getNet]]
+        if {$source ne "NULL" && [string match u_decision_output/* [$source getName]]
+            && ![string match SDFH* [[$source getMaster] getName]] && $source ni $found} {
+          lappend found $source
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+set lower {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  set cells [port_register "decision_data\[$bit\]"]
+  lappend lower {*}$cells {*}[fanin_cells [lindex $cells end] 3]
+}
+set lower [lsort -unique $lower]
+set upper {}
+foreach inst [members {u_decision_output/*}] {
+  if {$inst ni $lower} {
+    lappend upper $inst
+  }
+}
+make_region decision_lower [list $east_band_low] $lower
+make_region decision_upper [list $east_band_high] $upper
+
+# Register bank and the first reset stage in the south band
+make_region register_bank [list $south_band] [members {u_register_bank/* u_reset_tree/*}]
+
+# Prefix network, history and rotators at the middle of the spine, so that
+# no loop wire runs longer than half the array plus one tile row. The box is
+# as wide as the cells need at the spine density.
+set spine_cells [members {u_decision_spine/*}]
+set spine_rows [expr {$spine_high - $spine_low - 2.0 * $::env(MACRO_ROWS_HALO_Y)}]
+set spine_width [expr {[cell_area $spine_cells] / ([plan_figure spine_density] * $spine_rows)}]
+set spine_box [list [expr {$array_middle - $spine_width / 2.0}] $spine_low \
+                    [expr {$array_middle + $spine_width / 2.0}] $spine_high]
+make_region spine [list $spine_box] $spine_cells

@@ -1,0 +1,45 @@
+==================
+Oderzo-DFE Runs
+==================
+
+1. Run Table
+============
+
+Each run that decided something is listed in the following table, with the
+stage it reached and its figures. Setup and hold slack are at SS with 5% OCV
+and 36 ps and 8 ps of uncertainty, except where the table says otherwise.
+Figures at placement use placement parasitics and an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-synth-taps
+     - ``dfe_tile``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,298 cells (6 taps), 19,643 cells (8 taps)
+     - ``tile_synth_taps.rst``
+   * - tile-place-1
+     - ``dfe_tile``
+     - detailed placement
+     - +20.7
+     - 0
+     - -1.9 (FF, before the clock tree)
+     - not run
+     - not run
+     - 69.714 x 66.150 um, 57.1%
+     - ``tile_place_1.rst``
