@@ -105,27 +105,27 @@ Registers are 32 bits wide at word addresses. Unused bits read as 0, and
 signed fields are sign-extended on read. The registers are listed in the
 following table.
 
-=======  =================  ======  ======  ===================  =================================================
-Offset   Name               Access  Domain  Reset                Fields
-=======  =================  ======  ======  ===================  =================================================
-0x000    ``ID``             RO      none    0x0DFE01 T           [31:8] 0x0DFE01, [7:0] ``FFE_TAPS``
-0x004    ``STATUS``         RO      core    0                    [0] core in reset
-0x008    ``CTRL``           RW      axi     0                    [0] adapt FFE, [1] adapt first tap, [2] adapt floating, [3] search auto
-0x00C    ``LMS_STEP``       RW      axi     0x1010               [7:0] ``ffe`` step, [15:8] ``dfe`` step
-0x010    ``DATA_LEVEL``     RW      axi     16                   [9:0] signed ``L``
-0x014    ``THRESHOLD0``     RW      axi     -32                  [9:0] signed ``th[0]``
-0x018    ``THRESHOLD1``     RW      axi     0                    [9:0] signed ``th[1]``
-0x01C    ``THRESHOLD2``     RW      axi     32                   [9:0] signed ``th[2]``
-0x020    ``IDLE_THRESHOLD`` RW      axi     2                    [7:0] unsigned
-0x024    ``SEARCH_HOLD``    RW      axi     320                  [15:0] blocks
-0x028    ``SEARCH_CTRL``    RW      core    0                    write [0] = 1 starts a search; read [0] busy, [15:8] searches ended, [23:16] moves
-0x02C    ``SEARCH_RESULT``  RO      core    0                    [7:0] offset, [23:8] magnitude, [25:24] tap, [26] moved, [27] valid
-0x040    ``FFE_WEIGHT0``    RW      core    0x4000               [15:0] signed, code in [15:8]
-0x044+   ``FFE_WEIGHTk``    RW      core    0                    k = 1 .. T-1, at 0x040 + 4k
-0x060    ``FIRST_TAP``      RW      core    0                    [15:0] signed
-0x070+   ``FLOAT_WEIGHTt``  RW      core    0                    t = 0 .. 3, at 0x070 + 4t, [15:0] signed
-0x080+   ``FLOAT_DELAYt``   RW      core    192 + 64 t           t = 0 .. 3, at 0x080 + 4t, [8:0] delay in UI, [31:9] ignored
-=======  =================  ======  ======  ===================  =================================================
+======  ==================  ======  ======  ==========  ==================================================================================
+Offset  Name                Access  Domain  Reset       Fields
+======  ==================  ======  ======  ==========  ==================================================================================
+0x000   ``ID``              RO      none    0x0DFE01 T  [31:8] 0x0DFE01, [7:0] ``FFE_TAPS``
+0x004   ``STATUS``          RO      core    0           [0] core in reset
+0x008   ``CTRL``            RW      axi     0           [0] adapt FFE, [1] adapt first tap, [2] adapt floating, [3] search auto
+0x00C   ``LMS_STEP``        RW      axi     0x1010      [7:0] ``ffe`` step, [15:8] ``dfe`` step
+0x010   ``DATA_LEVEL``      RW      axi     16          [9:0] signed ``L``
+0x014   ``THRESHOLD0``      RW      axi     -32         [9:0] signed ``th[0]``
+0x018   ``THRESHOLD1``      RW      axi     0           [9:0] signed ``th[1]``
+0x01C   ``THRESHOLD2``      RW      axi     32          [9:0] signed ``th[2]``
+0x020   ``IDLE_THRESHOLD``  RW      axi     2           [7:0] unsigned
+0x024   ``SEARCH_HOLD``     RW      axi     320         [15:0] blocks
+0x028   ``SEARCH_CTRL``     RW      core    0           write [0] = 1 starts a search; read [0] busy, [15:8] searches ended, [23:16] moves
+0x02C   ``SEARCH_RESULT``   RO      core    0           [7:0] offset, [23:8] magnitude, [25:24] tap, [26] moved, [27] valid
+0x040   ``FFE_WEIGHT0``     RW      core    0x4000      [15:0] signed, code in [15:8]
+0x044+  ``FFE_WEIGHTk``     RW      core    0           k = 1 .. T-1, at 0x040 + 4k
+0x060   ``FIRST_TAP``       RW      core    0           [15:0] signed
+0x070+  ``FLOAT_WEIGHTt``   RW      core    0           t = 0 .. 3, at 0x070 + 4t, [15:0] signed
+0x080+  ``FLOAT_DELAYt``    RW      core    192 + 64 t  t = 0 .. 3, at 0x080 + 4t, [8:0] delay in UI, [31:9] ignored
+======  ==================  ======  ======  ==========  ==================================================================================
 
 A core register (domain core) reads its live value, as held before the axi
 edge of the read handshake. A write to a weight or delay register stores its

@@ -201,20 +201,20 @@ weights, in units of 2^-8 of a code.
 Edge ``t`` is the edge at which a vector is captured in ``sample_q``. The
 stages of that vector are listed in the following table.
 
-=====  ===========================  ========  ===========================================================
-Edge   Register                     Level     Logic before the register
-=====  ===========================  ========  ===========================================================
-t      ``sample_q``                 top       input buffer
-t+1    ``sample_in_q``              tile      wire from the west band
-t+2    FFE carry-save               tile      Booth partial products, five 3:2 levels
-t+3    ``ffe_q``                    tile      two 3:2 levels, carry-propagate add, rounding, saturation
-t+4    ``cand_q``                   tile      floating terms, four candidates, three comparisons each
-t+5    ``decision_q``               top       prefix resolution, carry from lane 63
-t+6    ``decision_data``            top       Gray coding
-t+6    ``resolved_q``               tile      wire from the spine
-t+7    ``error_sign``, ``lms_partial``  tile  error sign, partial sums over four lanes
-t+8    LMS accumulators, capture    top       sum over 16 tiles
-=====  ===========================  ========  ===========================================================
+====  ===============================  =====  =========================================================
+Edge  Register                         Level  Logic before the register
+====  ===============================  =====  =========================================================
+t     ``sample_q``                     top    input buffer
+t+1   ``sample_in_q``                  tile   wire from the west band
+t+2   FFE carry-save                   tile   Booth partial products, five 3:2 levels
+t+3   ``ffe_q``                        tile   two 3:2 levels, carry-propagate add, rounding, saturation
+t+4   ``cand_q``                       tile   floating terms, four candidates, three comparisons each
+t+5   ``decision_q``                   top    prefix resolution, carry from lane 63
+t+6   ``decision_data``                top    Gray coding
+t+6   ``resolved_q``                   tile   wire from the spine
+t+7   ``error_sign``, ``lms_partial``  tile   error sign, partial sums over four lanes
+t+8   LMS accumulators, capture        top    sum over 16 tiles
+====  ===============================  =====  =========================================================
 
 The latency from the sample pins to the decision pins is 6 cycles, against a
 limit of 9.
@@ -400,18 +400,17 @@ outer-row tiles reach the spine on M7 over the inner-row tiles. Inside a tile
 the four lanes are vertical slices in lane order from west to east. The
 regions are listed in the following table.
 
-================  ==============  ====================================================
-Region            Size (um)       Contents
-================  ==============  ====================================================
-Tile              see 7.2         four lanes
-Plain channels    12 east-west,   repeaters, clock branches, samples and coefficients
-                  8 north-south
-Spine             full width x 44 prefix resolution, history, rotators, LMS, search logic
-West band         8 wide          sample port registers
-East band         22 wide         both SRAMs stacked beside the spine, pins facing west;
-                                  decision output registers
-South band        10 tall         register bank, clock and reset entry, scan ports
-================  ==============  ====================================================
+================  ===============  ==============================================================================
+Region            Size (um)        Contents
+================  ===============  ==============================================================================
+Tile              see 7.2          four lanes
+Row channels      12 wide          repeaters, clock branches, outer-row samples and coefficients
+Column channels   8 wide           repeaters, clock branches
+Spine             full width x 44  prefix resolution, history, rotators, LMS, search logic, inner-row samples
+West band         8 wide           sample port registers
+East band         22 wide          both SRAMs stacked beside the spine, pins facing west, decision registers
+South band        10 tall          register bank, clock and reset entry, scan ports
+================  ===============  ==============================================================================
 
 Samples enter on the west edge, decisions leave on the east edge, and
 AXI4-Lite, clocks, resets and scan ports are on the south edge. The prefix
@@ -436,6 +435,14 @@ The tile outline is square within 10% and is sized for 58% utilization of its
 synthesized cells with scan flops. Its pins are on the edge that faces the
 spine, in lane order from west to east, on M6 for the top to join from M7.
 Tiles route on M1 to M6.
+
+At ``FFE_TAPS`` = 8 the synthesized tile has 19,643 cells (18,233 without
+buffers) and 1,289 flops. With every flop counted as a scan flop its cell
+area is 2,506.9 um2, so 58% utilization needs 4,322 um2, a square of
+65.74 um. The 362 signal pins need one M6 place every 0.192 um, which sets
+the pin edge at 69.70 um, so the core is 67.554 x 63.990 um and, with a
+1.08 um margin, the die is 69.714 x 66.150 um (4,611.6 um2), 5.4% from
+square. Placed utilization is 57.1%. The outline is fixed at RTL freeze.
 
 8. Clocks and Power
 ===================
@@ -507,6 +514,8 @@ Loop cycle 1 (``cand_q`` to ``decision_q``)          wire up to 250 um, 6 compos
                                                      lane-63 carry
 Loop cycle 2 (``decision_q`` to ``tap_decision_q``)  8 levels of 2:1 select, wire up to 250 um
 Loop cycle 3 (``tap_decision_q`` to ``cand_q``)      term select, 5-operand add, 12 comparisons
+Cells                                                tile 19,643 at synthesis against an estimate
+                                                     of 22,000 (11% under, at the largest FFE size)
 Latency                                              6 cycles, limit 9
 IR drop                                              tile 1%, top 2%
 Clock                                                insertion 600 ps, skew 100 ps
