@@ -46,4 +46,4 @@ early-tile: tile-place
 # its variables are evaluated in a make of its own.
 early-top: tile-abstract
 	$(MAKE) --no-print-directory top-synth
-	$(SIGNOFF) run signoff/dfe_top.toml --early $(TOP_BUILD)/orfs/results/asap7/dfe_top/base/1_synth.v
+	$(SIGNOFF) run signoff/dfe_top.toml --early $(TOP_BUILD)/results/1_synth.v

@@ -4,9 +4,9 @@ patience = 4
 related_clocks = [["core", "axi"]]
 
 [files]
-synth = "build/dfe_top/orfs/results/asap7/dfe_top/base/1_synth.v"
-odb = "build/dfe_top/orfs/results/asap7/dfe_top/base/6_final.odb"
-gds = "build/dfe_top/orfs/results/asap7/dfe_top/base/6_final.gds"
+synth = "build/dfe_top/results/1_synth.v"
+odb = "build/dfe_top/results/6_final.odb"
+gds = "build/dfe_top/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,10 +27,43 @@ name = "fakeram_256x64"
 name = "dfe_tile"
 lef = "build/dfe_tile/dfe_tile.lef"
 gds = "build/dfe_tile/results/asap7/dfe_tile/base/6_final.gds"
-lib = { slow = "build/dfe_tile/dfe_tile_slow.lib", fast = "build/dfe_tile/dfe_tile_fast.lib" }
+lib = { slow = "build/dfe_tile/dfe_tile_slow.lib", typical = "build/dfe_tile/dfe_tile_typ.lib", fast = "build/dfe_tile/dfe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Port environment of both modes, and the shift-mode port delays, which have
+# no figure in the specification: half the 10 ns shift period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Core reset and scan ports in the functional mode: half a core cycle each
+# way, as the SDC gives them
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -75,7 +75,7 @@ TILE_ABSTRACT_STAMP  := $(TILE_STAMPS)/abstract-$(TILE_KEY_PLACE)
 TILE_DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
             FLOW_HOME=$(FLOW_HOME) \
             DESIGN_CONFIG=$(TILE_CONFIG) \
             WORK_HOME=$(TILE_WORK) \
@@ -119,9 +119,11 @@ $(TILE_ABSTRACT_STAMP): | $(TILE_PLACE_STAMP)
 	rm -f $(TILE_STAMPS)/abstract-*
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(TILE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 	cp $(TILE_RESULTS)/dfe_tile.lef $(TILE_WORK)/dfe_tile.lef
 	cp $(TILE_RESULTS)/dfe_tile_slow.lib $(TILE_WORK)/dfe_tile_slow.lib
 	cp $(TILE_RESULTS)/dfe_tile_fast.lib $(TILE_WORK)/dfe_tile_fast.lib
+	cp $(TILE_RESULTS)/dfe_tile_typ.lib $(TILE_WORK)/dfe_tile_typ.lib
 	touch $@
 
 # Floorplan and scan targets on the placed tile

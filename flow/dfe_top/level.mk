@@ -43,7 +43,7 @@ TOP_SDC = $(TOP_ROOT)/constraints/dfe_top_func.sdc $(TOP_ROOT)/constraints/dfe_t
 # The platform sets its own list, so scan-less DFFHQx4 is barred here
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_BUILD) \

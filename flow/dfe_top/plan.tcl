@@ -102,7 +102,6 @@ proc plan_geometry {} {
     error_ram_y $ram_low decision_ram_y [expr {$ram_low + $error_ram_height}] \
     west_band [list $left [expr {$bottom + $south}] [expr {$left + $west}] $top] \
     south_band [list $left $bottom $right [expr {$bottom + $south}]] \
-    east_band_low [list [expr {$right - $east}] [expr {$bottom + $south}] $right $ram_low] \
     east_band_high [list [expr {$right - $east}] $ram_high $right $top] \
   ]
 }

@@ -75,75 +75,11 @@ proc make_region {name boxes insts} {
 # Sample port registers in the west band, beside the pins
 make_region sample_ports [list $west_band] [members {u_sample_input/*}]
 
-# Decision output registers in the east band beside their pins: lanes 0 to
-# 31 below the memories, lanes 32 to 63 and the valid chain above them. The
-# Gray coding of a lane follows the register it feeds.
-proc driver_of {iterm_or_net} {
-  foreach iterm [$iterm_or_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# The port's register and the buffers or inverters between them
-proc port_register {port} {
-  set cells {}
-  set inst [driver_of [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {$inst ne "NULL" && ![string match SDFH* [[$inst getMaster] getName]] && [llength $cells] < 4} {
-    lappend cells $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set inst [driver_of [$iterm getNet]]
-        break
-      }
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "regions: no register drives $port"
-  }
-  return [concat $cells [list $inst]]
-}
-
-# Gray coding ahead of a register, within the decision output unit
-proc fanin_cells {inst depth} {
-  set found {}
-  set front [list $inst]
-  for {set level 0} {$level < $depth} {incr level} {
-    set next {}
-    foreach cell $front {
-      foreach iterm [$cell getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set source [driver_of [$iterm getNet]]
-        if {$source ne "NULL" && [string match u_decision_output/* [$source getName]]
-            && ![string match SDFH* [[$source getMaster] getName]] && $source ni $found} {
-          lappend found $source
-          lappend next $source
-        }
-      }
-    }
-    set front $next
-  }
-  return $found
-}
-
-set lower {}
-for {set bit 0} {$bit < 64} {incr bit} {
-  set cells [port_register "decision_data\[$bit\]"]
-  lappend lower {*}$cells {*}[fanin_cells [lindex $cells end] 3]
-}
-set lower [lsort -unique $lower]
-set upper {}
-foreach inst [members {u_decision_output/*}] {
-  if {$inst ni $lower} {
-    lappend upper $inst
-  }
-}
-make_region decision_lower [list $east_band_low] $lower
-make_region decision_upper [list $east_band_high] $upper
+# Decision output registers in the east band above the memories, beside
+# their pins. The global placer diverged (GPL-0305) with a second region
+# below the memories and with one box over the memories, so the decision
+# pins and registers share the upper band.
+make_region decision_ports [list $east_band_high] [members {u_decision_output/*}]
 
 # Register bank and the first reset stage in the south band
 make_region register_bank [list $south_band] [members {u_register_bank/* u_reset_tree/*}]
