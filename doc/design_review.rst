@@ -9,7 +9,9 @@ The plan was reviewed against the requirements before design work, and again
 after the register and reset rules were written. Each finding that held is
 listed in the following table with its failing case, severity, the fix or the
 reason for none, and the test or run that covers it. The status column says
-whether that test or run has been run on the design as it stands.
+whether that test or run has been run on the design as it stands, in the
+benches of the trial netlist (twelve top runs and five tile runs, all
+passing).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ whether that test or run has been run on the design as it stands.
        lane 4j+3. The lane before tile 0 is lane 63 of the previous vector.
      - Bench run ``dr1_window`` (every FFE tap non-zero, samples changing every
        vector, bit-exact on every lane); model checks at 5 and 8 taps.
-     - open
+     - bench run passes
    * - DR-2
      - medium
      - Loop cycles 1 and 2 carry lane 0 to lane 63 and back, across an array
@@ -57,7 +59,7 @@ whether that test or run has been run on the design as it stands.
      - Bench run ``reset_core`` (reset after adaptation and during a search,
        every weight, delay and search field read back at its start value);
        gate simulation from random starts.
-     - open
+     - bench run passes; gate simulation not run
    * - DR-5
      - medium
      - SLVERR was tied to the ``rst_n`` pin, but the reset passes three
@@ -65,7 +67,7 @@ whether that test or run has been run on the design as it stands.
      - The core-in-reset flag covers every reset stage (see R2-5).
      - Bench run ``reset_core``: a core-register write in every axi cycle
        around the release, each response checked, every OKAY write read back.
-     - open
+     - bench run passes
    * - DR-6
      - medium
      - A freshly moved tap has weight 0, counts as idle and its offset was not
@@ -73,7 +75,7 @@ whether that test or run has been run on the design as it stands.
      - The search excludes the offsets of all four taps, idle or not.
      - Bench run ``search_twice``: two searches on one dominant reflection,
        no tap moved onto a held offset.
-     - open
+     - bench runs pass
    * - DR-7
      - low
      - The ``axi`` pin lags ``clk`` by some tens of ps. With no offset in the
@@ -103,7 +105,7 @@ whether that test or run has been run on the design as it stands.
        strong reflection is never cancelled.
      - After a delay change a tap is not idle for ``SEARCH_HOLD`` LMS updates.
      - Bench run ``search_twice``.
-     - open
+     - bench runs pass
    * - R2-3
      - medium
      - Each plain channel feeds eight tiles with 13 samples a pair (364 wires)
@@ -122,7 +124,7 @@ whether that test or run has been run on the design as it stands.
        alone. A software delay write is applied at the next boundary, clears
        the weight and makes the tap ineligible for that boundary's move.
      - Bench runs ``search_twice``, ``collisions`` and ``reset_axi``.
-     - open
+     - bench runs pass
    * - R2-5
      - high
      - The core-in-reset flag came from the last reset stage, so it rose two
@@ -131,4 +133,4 @@ whether that test or run has been run on the design as it stands.
      - The flag is the OR of all three stages, from the first stage's
        assertion to the last stage's release, at least three core cycles.
      - Bench run ``reset_core`` with a one-cycle ``rst_n`` pulse.
-     - open
+     - bench run passes

@@ -43,3 +43,23 @@ Figures at placement use placement parasitics and an ideal clock.
      - not run
      - 69.714 x 66.150 um, 57.1%
      - ``tile_place_1.rst``
+   * - top-synth-1
+     - ``dfe_top``
+     - synthesis, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63,355 cells (57,850 without buffers and ties)
+     - ``top_synth_1.rst``
+   * - top-place-1
+     - ``dfe_top``
+     - global placement, not converged
+     - not reached
+     - not reached
+     - not reached
+     - GPL overflow 0.81 to 0.89, congestion 1.25 to 3.18
+     - not run
+     - die 335.016 x 344.790 um
+     - ``top_synth_1.rst``

@@ -79,6 +79,14 @@ def main(dump, output, pixels_wide):
             for x in (left, right):
                 pixels[3 * ((height - 1 - y) * width + x):3 * ((height - 1 - y) * width + x) + 3] = b"\x40\x40\x40"
 
+    # Die outline
+    for x in range(width):
+        for y in (0, height - 1):
+            pixels[3 * (y * width + x):3 * (y * width + x) + 3] = b"\x00\x00\x00"
+    for y in range(height):
+        for x in (0, width - 1):
+            pixels[3 * (y * width + x):3 * (y * width + x) + 3] = b"\x00\x00\x00"
+
     open(output, "wb").write(png(width, height, pixels))
 
 
