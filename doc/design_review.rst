@@ -5,9 +5,9 @@ Oderzo-DFE Design Review Table
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before design work, and again
-after the register and reset rules were written. Each finding that held is
-listed in the following table with its failing case, severity, the fix or the
+The table holds the findings of the review of the plan made before design
+work (DR-1 to DR-7) and of a second review of the plan (R2-1 to R2-5). Each
+finding that held for the plan is listed in the following table with its failing case, severity, the fix or the
 reason for none, and the test or run that covers it. The status column says
 whether that test or run has been run on the design as it stands, in the
 benches of the trial netlist (twelve top runs and five tile runs, all
@@ -65,8 +65,9 @@ passing).
      - SLVERR was tied to the ``rst_n`` pin, but the reset passes three
        register stages, so a write accepted just after the pin rises is lost.
      - The core-in-reset flag covers every reset stage (see R2-5).
-     - Bench run ``reset_core``: a core-register write in every axi cycle
-       around the release, each response checked, every OKAY write read back.
+     - Bench run ``reset_core``: core-register writes handshaken at every axi
+       edge from 18 edges before to 20 edges after the release, spread over
+       ten resets, each response checked, every OKAY write read back.
      - bench run passes
    * - DR-6
      - medium
