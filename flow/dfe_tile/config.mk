@@ -109,3 +109,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Hold margin of the input registers after routing (eco_hold.tcl), in ps
 export TILE_ECO_HOLD_MARGIN = 6
+
+# Vt recovery after the hold ECO (vt_recover.tcl): setup margin at SS and
+# the falling slack steps at which logic cells move to a higher Vt, in ps
+export RECOVER_SETUP_MARGIN = 5
+export RECOVER_STEPS        = 80 50 35 25 15

@@ -190,15 +190,17 @@ $(TILE_ROUTE_STAMP): | $(TILE_GRT_STAMP)
 # Final
 # ============================================================================
 
-TILE_FINAL_HOOKS := $(addprefix $(TILE_LEVEL_DIR)/,eco_hold.tcl gds_vias.py picture.tcl)
+TILE_FINAL_HOOKS := $(addprefix $(TILE_LEVEL_DIR)/,eco_hold.tcl gds_vias.py picture.tcl) $(TILE_REPO)/flow/common/vt_recover.tcl
 TILE_KEY_FINAL   := $(shell { echo $(TILE_KEY_ROUTE); cat $(TILE_FINAL_HOOKS); \
                       $(call tile_config_part,Final,Views); \
                       $(call tile_level_part,Final,Views); } | $(tile_hash))
-TILE_ECO_STAMP   := $(TILE_STAMPS)/eco-$(TILE_KEY_FINAL)
-TILE_FINAL_STAMP := $(TILE_STAMPS)/final-$(TILE_KEY_FINAL)
+TILE_ECO_STAMP     := $(TILE_STAMPS)/eco-$(TILE_KEY_FINAL)
+TILE_RECOVER_STAMP := $(TILE_STAMPS)/recover-$(TILE_KEY_FINAL)
+TILE_FINAL_STAMP   := $(TILE_STAMPS)/final-$(TILE_KEY_FINAL)
 
-.PHONY: tile-eco tile-final
+.PHONY: tile-eco tile-recover tile-final
 tile-eco: $(TILE_ECO_STAMP)
+tile-recover: $(TILE_RECOVER_STAMP)
 tile-final: $(TILE_FINAL_STAMP)
 
 # Hold ECO on the routed database. The routed 5_3_fillcell.odb is kept, and
@@ -210,9 +212,22 @@ $(TILE_ECO_STAMP): | $(TILE_ROUTE_STAMP)
 	cp $(TILE_RESULTS)/5_4_eco.odb $(TILE_RESULTS)/5_route.odb
 	touch $@
 
+# Leakage recovery by Vt swap on the ECO's database, which then becomes
+# 5_route.odb. The TT leakage before and after is written beside it.
+$(TILE_RECOVER_STAMP): | $(TILE_ECO_STAMP)
+	rm -f $(TILE_STAMPS)/recover-*
+	$(TILE_PNR) run RUN_SCRIPT=$(TILE_REPO)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_recover \
+	  RECOVER_INPUT=5_4_eco RECOVER_SDC=$(TILE_REPO)/constraints/dfe_tile_func.sdc
+	VT_ODB=$(TILE_RESULTS)/5_4_eco.odb VT_REPORT_ONLY=1 openroad -no_init -no_splash -exit \
+	  $(TILE_REPO)/scripts/vt_mix.tcl > $(TILE_WORK)/vt_before_recovery.txt
+	VT_ODB=$(TILE_RESULTS)/5_5_recover.odb VT_REPORT_ONLY=1 openroad -no_init -no_splash -exit \
+	  $(TILE_REPO)/scripts/vt_mix.tcl > $(TILE_WORK)/vt_after_recovery.txt
+	cp $(TILE_RESULTS)/5_5_recover.odb $(TILE_RESULTS)/5_route.odb
+	touch $@
+
 # The GDS is streamed from the results folder, where the generated .lyt
 # finds its LEFs; streamed from elsewhere it loses its vias
-$(TILE_FINAL_STAMP): | $(TILE_ECO_STAMP)
+$(TILE_FINAL_STAMP): | $(TILE_RECOVER_STAMP)
 	rm -f $(TILE_STAMPS)/final-*
 	$(TILE_PNR) do-finish
 	$(TILE_PNR) do-gds
