@@ -56,6 +56,7 @@ early-top: tile-abstract
 
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
 
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/dfe_tile.toml
@@ -65,6 +66,37 @@ signoff-tile: tile-final tile-views
 signoff-top: tile-views
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/dfe_top.toml
+
+# ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+# GDS, LEF, netlist, SPEF, Liberty at SS and FF, the mode constraints and
+# the Vt report of each level, in build/handoff
+HANDOFF = $(abspath $(BUILD))/handoff
+
+.PHONY: handoff handoff-tile handoff-top
+
+handoff: handoff-tile handoff-top
+
+handoff-tile: tile-final tile-views
+	rm -rf $(HANDOFF)/dfe_tile
+	mkdir -p $(HANDOFF)/dfe_tile
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dfe_tile/
+	cp $(TILE_WORK)/routed/dfe_tile.lef $(TILE_WORK)/routed/dfe_tile_slow.lib $(TILE_WORK)/routed/dfe_tile_fast.lib $(HANDOFF)/dfe_tile/
+	cp constraints/dfe_tile_func.sdc constraints/dfe_tile_shift.sdc $(HANDOFF)/dfe_tile/
+	VT_ODB=$(TILE_FINAL_ODB) VT_REPORT_ONLY=1 $(CHECK_TCL) scripts/vt_mix.tcl > $(HANDOFF)/dfe_tile/vt_report.txt
+
+handoff-top: tile-views
+	$(MAKE) --no-print-directory top-views
+	rm -rf $(HANDOFF)/dfe_top
+	mkdir -p $(HANDOFF)/dfe_top
+	cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/results/6_final.v $(TOP_BUILD)/results/6_final.spef $(HANDOFF)/dfe_top/
+	cp $(TOP_BUILD)/views/results/dfe_top.lef $(TOP_BUILD)/views/results/dfe_top_slow.lib $(TOP_BUILD)/views/results/dfe_top_fast.lib $(HANDOFF)/dfe_top/
+	cp constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc $(HANDOFF)/dfe_top/
+	VT_ODB=$(TOP_FINAL_ODB) VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TILE_WORK)/routed/dfe_tile_typ.lib \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
+	  $(CHECK_TCL) scripts/vt_mix.tcl > $(HANDOFF)/dfe_top/vt_report.txt
 
 # ============================================================================
 # Project checks beyond the sign-off command

@@ -505,10 +505,14 @@ most about 1,000 flops and its ``axi`` registers into one chain, so no chain
 crosses clocks. Chains are flushed by a project simulation.
 
 Closure uses LVT, RVT and SLVT. A Vt recovery stage on the routed database
-then swaps cells toward RVT by slack until each partition has at most 35%
-SLVT and at least 30% RVT with no setup or hold violation. The prefix network
-and the lane-63 carry stay LVT or SLVT. Vt shares and TT leakage are reported
-before and after recovery.
+of each level then moves logic cells to a higher Vt (SLVT to RVT or LVT, LVT
+to RVT) in falling slack steps of 80, 50, 35, 25 and 15 ps, and takes a swap
+back wherever setup at SS falls below 5 ps. Registers, clock gates and
+clock-network cells keep their Vt, so the clock trees and the clock-to-output
+times seen by the top do not move. Every Vt of a cell has the same footprint,
+so the wires stay and only the GDS is written again. The limits are at most
+35% SLVT and at least 30% RVT in each partition, with no setup or hold
+violation. Vt shares and TT leakage are reported before and after recovery.
 
 10. Budgets
 ===========

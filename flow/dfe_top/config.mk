@@ -126,6 +126,26 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Ten extra passes of the global router, about three minutes each here.
+# Congestion left after them is reported and routed on, so that detailed
+# routing shows where it stays.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # M7 over the tiles is opened to the global router by a ceiling on M8
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers_end.tcl
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The tile's GDS is merged into the top's. The memories are abstracts with
+# no layout of their own, so their cells stay empty in the GDS.
+export ADDITIONAL_GDS       = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY      = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+
+# Vt recovery on the routed top (flow/common/vt_recover.tcl): setup margin
+# at SS and the falling slack steps, in ps
+export RECOVER_SETUP_MARGIN = 5
+export RECOVER_STEPS        = 80 50 35 25 15

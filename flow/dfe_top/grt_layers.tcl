@@ -16,3 +16,9 @@ set ::grt_signal_ceiling [odb::dbObstruction_create [ord::get_db_block] \
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M8 0.25
+
+# Most of the overflow at 0.25 was horizontal M6 where the sample and
+# coefficient nets turn from the west band into the lower row channel. M6
+# and M7 carry no cell pins there, so they keep a 10% reserve only.
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10

@@ -12,6 +12,7 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
+TOP_ROUTE_CORES ?= 8
 
 # A relative BUILD counts from the repository root
 TOP_BUILD = $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_top
@@ -38,6 +39,7 @@ TOP_TILE_VIEWS    ?= $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/d
 TOP_TILE_LEF      ?= $(wildcard $(TOP_TILE_VIEWS)/dfe_tile.lef)
 TOP_TILE_LIB_SLOW ?= $(wildcard $(TOP_TILE_VIEWS)/dfe_tile_slow.lib)
 TOP_TILE_LIB_FAST ?= $(wildcard $(TOP_TILE_VIEWS)/dfe_tile_fast.lib)
+TOP_TILE_GDS      ?= $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_tile/results/asap7/dfe_tile/base/6_final.gds
 
 TOP_SDC = $(TOP_ROOT)/constraints/dfe_top_func.sdc $(TOP_ROOT)/constraints/dfe_top_shift.sdc $(TOP_FLOW)/flow.sdc
 
@@ -58,6 +60,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   TOP_TILE_LEF=$(TOP_TILE_LEF) \
   TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) \
   TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+  TOP_TILE_GDS=$(TOP_TILE_GDS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_RESULTS = $(TOP_BUILD)/results
@@ -186,17 +189,70 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.done top-force
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	@start=$$($(TOP_CLOCK)); \
-	$(TOP_ORFS) do-route && \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route && \
 	echo "route $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/route.time
 	@touch $@
 
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk,)
+# Leakage recovery by Vt swap on the routed database, which then becomes
+# 5_route.odb. The TT leakage before and after is written beside it.
+TOP_VT_LIBS = $(TOP_TILE_VIEWS)/dfe_tile_typ.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
+.PHONY: top-recover
+top-recover: $(TOP_STAMPS)/recover.done
+
+$(TOP_STAMPS)/recover.sha: $(TOP_STAMPS)/route.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/common/vt_recover.tcl $(TOP_FLOW)/config.mk,)
+
+$(TOP_STAMPS)/recover.done: $(TOP_STAMPS)/recover.sha
 	@start=$$($(TOP_CLOCK)); \
-	$(TOP_ORFS) do-finish && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_recover \
+	  RECOVER_INPUT=5_3_fillcell RECOVER_SDC=$(TOP_FLOW)/flow.sdc && \
+	echo "recover $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/recover.time
+	VT_ODB=$(TOP_RESULTS)/5_3_fillcell.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_before_recovery.txt
+	VT_ODB=$(TOP_RESULTS)/5_5_recover.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_after_recovery.txt
+	cp $(TOP_RESULTS)/5_5_recover.odb $(TOP_RESULTS)/5_route.odb
+	@touch $@
+
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/recover.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,config.mk final_rc.tcl picture.tcl),)
+
+# The GDS is streamed in the results folder, where the generated .lyt finds
+# its LEFs, and its vias are counted against the DEF's
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
+	@test -f $(TOP_TILE_GDS) || { echo "dfe_top: no tile GDS at $(TOP_TILE_GDS)"; exit 1; }
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds && \
 	echo "final $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/final.time
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/flow/dfe_tile/gds_vias.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=6_picture TOP_REPORT_DIR=$(TOP_BUILD)/reports
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# Abstract and timing views of the routed top, written like the tile's: from
+# the final SDC without set_driving_cell, one corner a session
+TOP_VIEWS = $(TOP_BUILD)/views
+
+.PHONY: top-views
+top-views: $(TOP_STAMPS)/views.done
+
+$(TOP_STAMPS)/views.sha: $(TOP_STAMPS)/final.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc,)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.sha
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)/results $(TOP_VIEWS)/logs $(TOP_VIEWS)/reports
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/results/
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(TOP_VIEWS)/results/6_final.sdc
+	for corner in slow fast; do \
+	  $(TOP_ORFS) RESULTS_DIR=$(TOP_VIEWS)/results LOG_DIR=$(TOP_VIEWS)/logs/$$corner REPORTS_DIR=$(TOP_VIEWS)/reports \
+	    do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	done
 	@touch $@
 
 .DEFAULT_GOAL := $(TOP_SAVED_GOAL)
