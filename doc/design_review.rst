@@ -45,8 +45,9 @@ passing).
        about 450 um.
      - Placed and routed timing of each loop cycle at SS, with the wire length
        of the worst path, in a run record.
-     - placed: cycle 1 +2.7 ps (301 um), cycle 2 +175.2 ps (450 um) with the
-       routed tile's views (top-place-2 run l); not routed
+     - placed: cycle 1 +8.2 ps (473 um), cycle 2 +163.2 ps (460 um) with the
+       recovered tile's views (top-route-1); cycle 3 inside the tile +4.6 ps
+       routed (tile-recover-1); the top is not routed
    * - DR-3
      - high
      - A 24 um spine gives about 1,040 horizontal tracks, and the rotators,
@@ -55,8 +56,10 @@ passing).
        in the plain channels.
      - Top global route with zero overflow at the planned spine, congestion
        map committed.
-     - open: 353 units of overflow, none in the spine, almost all in the lower
-       row channel (top-place-2 run l)
+     - open: 331 units of overflow at placement, none in the spine, at the
+       west end of the lower half (top-route-1, congestion map
+       ``runs/pictures/dfe_top_congestion.png``); a 16 um west band gave
+       1,315
    * - DR-4
      - high
      - A synchronous reset in mid-block holds the block counter at 0, so the

@@ -103,3 +103,23 @@ Figures at placement use placement parasitics and an ideal clock.
      - not run
      - core insertion 455 to 623 ps, spread 168 ps (SS, committed placement)
      - ``top_cts_2.rst``
+   * - tile-recover-1
+     - ``dfe_tile``
+     - Vt recovery, GDS, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 19,952 cells; TT leakage 38.5 to 15.8 uW
+     - ``tile_recover_1.rst``
+   * - top-route-1
+     - ``dfe_top``
+     - clock tree, repair; detailed route not finished
+     - -25.8 placed; +5.4 after the tree (placement parasitics)
+     - 0 after the tree
+     - +9.9 (3,874 hold buffers)
+     - 331 at placement
+     - not reached
+     - core insertion 455 to 584 ps, spread 128 ps (SS)
+     - ``top_route_1.rst``

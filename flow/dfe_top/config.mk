@@ -126,13 +126,14 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Ten extra passes of the global router, about three minutes each here.
+# Three extra passes of the global router, about three minutes each here.
 # Congestion left after them is reported and routed on, so that detailed
 # routing shows where it stays.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 1 -allow_congestion -verbose
 
-# M7 over the tiles is opened to the global router by a ceiling on M8
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_layers.tcl
+# M7 over the tiles is opened to the global router by a ceiling on M8, and
+# the trunk rule comes off first (route_rules.tcl)
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers_end.tcl
 
 # ----------------------------------------------------------------------------

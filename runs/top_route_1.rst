@@ -1,0 +1,112 @@
+====================
+Top Route, Run 1
+====================
+
+This run took the top from synthesis to detailed routing on the recovered
+tile's views (tile-recover-1), with the committed flow in the project
+build. Placement, the clock tree and their repairs used 4 threads and the
+route 8. Every figure rests on the tile's abstract and Liberty views and on
+the SRAMs' typical-only models, so all are estimates.
+
+1. Placement
+============
+
+The recovered tile's views change the tile's input setup arcs, so the top
+was synthesized and placed again. The placer converged at iteration 307
+(overflow 0.194 at the last timing-driven pass), and the placed top reads
+as follows (``reports/place_summary.txt``)::
+
+    slow  setup WNS    -25.8 ps  TNS     -724.5 ps  hold WNS     10.6 ps
+    fast  setup WNS    210.1 ps  TNS        0.0 ps  hold WNS    -14.7 ps
+    loop 1: cand_q (tile) -> decision_q          slack      8.2 ps  wire  472.6 um
+    loop 2: decision_q -> tap_decision_q (tile)  slack    163.2 ps  wire  459.7 um
+
+The five failing endpoints are decision output registers, reached from the
+top's reset register (``u_reset_tree/reset_top_n``) through its fanout
+tree, which the repair after the clock tree closes. The same flow on the
+unrecovered views repeated top-place-2 run l exactly (-12.0 ps, TNS
+-208.8 ps, loop 1 +2.7 ps), so the flow is repeatable at 4 threads and the
+change comes from the views.
+
+2. Clock Tree
+=============
+
+The committed tree scripts built 18 register taps and 9 clock-gate copies
+on this placement, and 96 delay stages balanced them to a target of
+488.3 ps at SS. The sink groups before repair are listed in the following
+table (minimum, mean and maximum arrival in ps, tile registers through the
+tile view's clock-tree path).
+
+===============  =====  =======================  =======================
+Group            Sinks  SS                       FF
+===============  =====  =======================  =======================
+Tile registers   16     480.8 / 493.4 / 506.9    274.4 / 282.6 / 287.1
+Ungated top      1904   455.4 / 523.1 / 583.8    241.9 / 278.2 / 303.2
+Gated top        1693   481.5 / 514.4 / 563.1    254.1 / 268.7 / 291.3
+SRAMs            2      517.8 / 547.4 / 576.9    283.1 / 298.0 / 313.0
+axi              387    500.7 / 505.9 / 512.5    234.8 / 239.1 / 244.4
+===============  =====  =======================  =======================
+
+Core insertion is 455 to 584 ps at SS (128 ps of spread) and 242 to 313 ps
+at FF (71 ps). The 600 ps cap is met on this placement, and the 100 ps skew
+limit is missed at SS by 28 ps. Repair then closed setup and hold with
+placement parasitics and inserted 3,874 hold buffers (39 minutes for the
+stage)::
+
+    worst slack max 5.38
+    worst slack min 9.93
+    tns max 0.00
+
+The stage delays of the trunk were read on the placement of top-place-2
+run l with the same scripts (arrival at each buffer's input and output at
+SS). Six BUFx12 stages take 430 ps from ``clk`` to a tile pin, and a buffer
+driving a long trunk net costs 40 to 60 ps::
+
+    core_trunk_root     ( 158.2,   2.0)  in   5.9  out  35.3
+    core_trunk_channel  ( 161.1,  83.3)  in  59.8  out 114.0
+    core_trunk_spine    ( 161.1, 187.5)  in 161.3  out 221.2
+    core_trunk_half_0   (  83.4, 187.5)  in 244.6  out 291.1
+    core_trunk_column_0 (  40.7, 187.5)  in 300.2  out 339.6
+    core_tile_3         (  40.7,  80.3)  in 383.5  out 433.9
+
+The wire between stages costs about 0.45 ps/um on the M5 model. The latest
+sinks are the SRAMs, which are hung on a register leaf after the tree, and
+the registers on leaves that took a moved clock gate. A faster trunk (more
+stages of lighter load, the long nets on M6 and M7) and the SRAMs on a
+trunk net of matching arrival are the next changes to the tree.
+
+3. Global Route
+===============
+
+With the stock reserve of 25% on every layer the placed top routes
+globally with 331 units of overflow (``make top-grt``), none in the spine::
+
+    M2             1318386        452993           34.36%             4 /  0 / 41
+    M6              820261        195773           23.87%             2 /  0 / 243
+    Total          7583705       2105606           27.76%            10 /  6 / 331
+
+Sorted by place, nearly all of it is horizontal and lies at the west end of
+the lower half: in the lower row channel, in the west band beside tile row
+1, and in gcells just inside tiles 2 and 3 (column 0), where nets cross a
+tile's edge because the channel beside it is full. The nets named most
+often in the router's report are the samples (413 times), the FFE
+coefficients (169), the FFE window starts (168), the floating-tap weights
+(72) and the LMS partial sums (61).
+
+Two changes were judged at global route:
+
+=====================================================  ===========
+Change                                                  Overflow
+=====================================================  ===========
+None (25% reserve on M2 to M8)                          331
+West band 16 um instead of 8 um, new placement          1,315
+Region reserve of 10% in the west band and channels     1,915
+=====================================================  ===========
+
+A wider west band did not help: the new placement put more overflow into
+the same corner (861 units on M6, 237 on M2), so the limit is the
+horizontal capacity of the lower channel's west end and not the band. The
+region reserve (``set_global_routing_region_adjustment``) multiplied the
+resources of the whole die (138 million against 7.6 million), so it was
+dropped without further study. The flow keeps 25% on M2 to M5 and takes
+10% on M6 and M7, which carry no cell pins in the channels.

@@ -13,14 +13,16 @@ onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 
 ## Status
 
-The tile is routed and signed off on its own: `signoff run signoff/dfe_tile.toml`
-gives SIGNOFF PASS (tile-route-1). The top is placed and globally routed with
-the tile's views, and its first clock tree is built, but it is not routed, so
-the design as a whole is **not signed off**. Every check that a full run of
-the top would fail stands in `signoff/pending` with its figure. The main open
-items are the top's clock tree (insertion and skew), the overflow left at the
-tile pin edges and in the channels, detailed routing and GDS of the top, flat
-timing across the levels, Vt recovery and the hand-off views of the top.
+The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
+its leakage recovered by Vt swap, and it signs off on its own:
+`signoff run signoff/dfe_tile.toml` gives SIGNOFF PASS (tile-recover-1). The
+top is placed on the recovered tile's views and its clock tree is built and
+repaired, but its detailed route has not finished, so the design as a whole
+is **not signed off**. Every check that a full run of the top would fail
+stands in `signoff/pending` with its figure. The main open items are the
+top's global-route overflow at the west end of the lower half, its detailed
+route and GDS, the top's clock skew, flat timing across the levels, the
+top's Vt recovery and its hand-off views.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it; `runs/README.rst` has the run table and records. Top
@@ -36,20 +38,21 @@ so they are estimates.
 | Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` |
 | `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-1 |
-| Tile setup and hold, routed, SS and FF | met | setup +10.5 ps (SS), hold +2.1 ps (FF) | tile-route-1 |
+| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-recover-1 |
+| Tile setup and hold, routed, SS and FF | met | setup +4.6 ps (SS), hold +2.1 ps (FF); +10.5 ps setup before recovery | tile-recover-1 |
 | Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 |
 | Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 |
-| Tile Vt mix (routed, before recovery) | SLVT at most 35%, RVT at least 30% | LVT 14.6%, RVT 68.2%, SLVT 17.2% | tile-route-1 |
+| Tile Vt mix, routed | SLVT at most 35%, RVT at least 30% | before recovery LVT 14.7%, RVT 68.1%, SLVT 17.2%; after LVT 8.4%, RVT 86.4%, SLVT 5.2% | tile-recover-1 |
+| Tile TT leakage | before and after recovery | 38.5 uW before, 15.8 uW after | tile-recover-1 |
 | Tile static IR drop | 1% of the 3% | 0.28% | tile-route-1 |
 | Top outline | square within 10% | 335.016 x 364.770 um, 8.9% off square | top-place-2 |
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,850 without buffers and ties | top-synth-1 |
-| Top setup at placement, SS, 5% OCV | WNS about -60 ps or better | -12.0 ps (search result list) | top-place-2 l |
-| Loop cycles 1 and 2 at placement | met | +2.7 ps (301 um), +175.2 ps (450 um) | top-place-2 l |
-| Loop cycle 3 (inside the tile) | met | routed tile setup +10.5 ps | tile-route-1 |
-| Top global-route overflow, 64 um spine | 0 | 353, none in the spine | top-place-2 l |
-| Clock insertion and skew, flat | 600 ps, 100 ps | top tree: 455 to 623 ps, 168 ps spread at SS; 242 to 336 ps at FF | top-cts-2 |
-| Top setup and hold after the tree, placement parasitics | met | setup +5.2 ps, hold +9.7 ps, TNS 0 | top-cts-2 |
+| Top setup at placement, SS, 5% OCV | WNS about -60 ps or better | -25.8 ps (reset fanout to the decision outputs) | top-route-1 |
+| Loop cycles 1 and 2 at placement | met | +8.2 ps (473 um), +163.2 ps (460 um) | top-route-1 |
+| Loop cycle 3 (inside the tile) | met | routed tile setup +4.6 ps | tile-recover-1 |
+| Top global-route overflow, 64 um spine | 0 | 331 at placement, none in the spine, at the west end of the lower half | top-route-1 |
+| Clock insertion and skew, flat | 600 ps, 100 ps | top tree: 455 to 584 ps, 128 ps spread at SS; 242 to 313 ps at FF | top-route-1 |
+| Top setup and hold after the tree, placement parasitics | met | setup +5.4 ps, hold +9.9 ps, TNS 0, 3,874 hold buffers | top-route-1 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass | `signoff run --early` |
 | Top setup and hold in every mode, routed | met | not routed yet | |
 | Top static IR drop | 2% of the 3% | not run | |
@@ -80,10 +83,13 @@ result.
 | Target | Result |
 |---|---|
 | `make tile-place` | `dfe_tile` synthesized, floorplanned and placed |
+| `make tile-recover` | `dfe_tile` routed, hold ECO and Vt recovery, with TT leakage before and after |
 | `make tile-final`, `make tile-views` | `dfe_tile` GDS and its LEF and Liberty views at SS, TT and FF |
 | `make top-place`, `make top-grt` | `dfe_top` placed with the routed tile's views, and its global route |
-| `make top-cts`, `make top-route`, `make top-final` | `dfe_top` clock tree, routing and GDS (not completed yet) |
-| `make signoff` | both levels to GDS, `signoff run` on each and the project checks |
+| `make top-cts`, `make top-route` | `dfe_top` clock tree and routing (the route has not completed yet) |
+| `make top-recover`, `make top-final`, `make top-views` | `dfe_top` Vt recovery, GDS, LEF and Liberty at SS and FF (not run yet) |
+| `make handoff` | GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDC and Vt report of both levels in `build/handoff` |
+| `make signoff` | both levels to GDS, `signoff run` on each, the project checks and the hand-off views |
 | `make checks` | scan shift simulation, four-state simulation, loop register count and Vt mix |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
