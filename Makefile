@@ -82,7 +82,9 @@ handoff: handoff-tile handoff-top
 handoff-tile: tile-final tile-views
 	rm -rf $(HANDOFF)/dfe_tile
 	mkdir -p $(HANDOFF)/dfe_tile
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dfe_tile/
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/dfe_tile/dfe_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/dfe_tile/dfe_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dfe_tile/dfe_tile.spef
 	cp $(TILE_WORK)/routed/dfe_tile.lef $(TILE_WORK)/routed/dfe_tile_slow.lib $(TILE_WORK)/routed/dfe_tile_fast.lib $(HANDOFF)/dfe_tile/
 	cp constraints/dfe_tile_func.sdc constraints/dfe_tile_shift.sdc $(HANDOFF)/dfe_tile/
 	VT_ODB=$(TILE_FINAL_ODB) VT_REPORT_ONLY=1 $(CHECK_TCL) scripts/vt_mix.tcl > $(HANDOFF)/dfe_tile/vt_report.txt
@@ -91,7 +93,9 @@ handoff-top: tile-views
 	$(MAKE) --no-print-directory top-views
 	rm -rf $(HANDOFF)/dfe_top
 	mkdir -p $(HANDOFF)/dfe_top
-	cp $(TOP_BUILD)/results/6_final.gds $(TOP_BUILD)/results/6_final.v $(TOP_BUILD)/results/6_final.spef $(HANDOFF)/dfe_top/
+	cp $(TOP_BUILD)/results/6_final.gds $(HANDOFF)/dfe_top/dfe_top.gds
+	cp $(TOP_BUILD)/results/6_final.v $(HANDOFF)/dfe_top/dfe_top.v
+	cp $(TOP_BUILD)/results/6_final.spef $(HANDOFF)/dfe_top/dfe_top.spef
 	cp $(TOP_BUILD)/views/results/dfe_top.lef $(TOP_BUILD)/views/results/dfe_top_slow.lib $(TOP_BUILD)/views/results/dfe_top_fast.lib $(HANDOFF)/dfe_top/
 	cp constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc $(HANDOFF)/dfe_top/
 	VT_ODB=$(TOP_FINAL_ODB) VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TILE_WORK)/routed/dfe_tile_typ.lib \

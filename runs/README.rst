@@ -119,7 +119,7 @@ Figures at placement use placement parasitics and an ideal clock.
      - -25.8 placed; +5.4 after the tree (placement parasitics)
      - 0 after the tree
      - +9.9 (3,874 hold buffers)
-     - 331 at placement
+     - 331 at placement, 2,786 after the tree
      - not reached
      - core insertion 455 to 584 ps, spread 128 ps (SS)
      - ``top_route_1.rst``

@@ -48,3 +48,10 @@ The final report of the flow reads setup +1.7 ps where sign-off reads
 +4.6 ps, since the two extract differently. The margin of the stage is kept
 at 5 ps, so a change of extraction can take the tile's setup slack close
 to zero. The top-level flat timing with the recovered tile has not been run.
+
+The project checks of the tile were run again on the recovered final
+database (``make scan-flush-tile vt-mix-tile xsim-tile``) and pass::
+
+    PASS scan_flush: 4 chains of dfe_tile shift intact
+    PASS vt_mix: LVT 8.4%, RVT 86.4%, SLVT 5.2%, SLVT at most 35.0%, RVT at least 30.0%
+    PASS xsim: no unknown output of dfe_tile in 287 cycles after reset

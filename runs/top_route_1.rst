@@ -110,3 +110,59 @@ region reserve (``set_global_routing_region_adjustment``) multiplied the
 resources of the whole die (138 million against 7.6 million), so it was
 dropped without further study. The flow keeps 25% on M2 to M5 and takes
 10% on M6 and M7, which carry no cell pins in the channels.
+
+4. Route
+========
+
+The first attempt at ``make top-route`` ran ten extra passes of the global
+router and did not converge. The router then took the trunk's
+double-spacing rule off one congested trunk net and started ten passes
+again, three times in 50 minutes (``core_trunk_column_0``,
+``core_trunk_channel``, ``core_tile_12``)::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_trunk_column_0
+
+It was stopped. ``route_rules.tcl`` now takes the rule off all 301 nets
+that carry it before the global route, and the route stage runs three extra
+passes with congestion allowed. After the tree and its 3,874 hold buffers
+the global route leaves 2,786 units of overflow, against 331 at placement::
+
+    M2             1318193        382834           29.04%             6 /  1 / 640
+    M3             1630478        436105           26.75%             0 /  4 / 689
+    M5             1223207        307423           25.13%             1 /  5 / 895
+    M6             1064957        297556           27.94%             6 /  1 / 265
+    M7             1584042        289185           18.26%             2 /  3 / 205
+    Total          8064630       2081904           25.82%            18 / 14 / 2786
+
+Two causes were read from the router's report:
+
+- 490 gcells of horizontal overflow lie in one row at y = 271.9 um across
+  all four tiles of row 2. They are three nets of a chain of repair
+  buffers (``u_decision_output/wire24239`` to ``wire24241``, BUFx16f) that
+  the repair after placement put in the column channels and the west band
+  at one height, so that each wire between them must cross a tile
+  horizontally, where the top has no horizontal layer. The repair does not
+  see the tiles as blockages for its wire estimate. The chain carries
+  ``sample_valid`` from the sample input registers in the west band to
+  the valid pipeline of the decision output in the east band
+  (``u_decision_output/_502_``), at the height of tile row 2. Holding that
+  pipeline in the spine region would take the wire along the spine.
+- Most of the rest is vertical (M3 and M5) over tiles 2, 3, 6 and 7, the
+  lower inner and outer tiles of columns 0 and 1, on nets of the LMS
+  engine, the samples, the FFE coefficients and the hold buffers. Those
+  nets have only M7 over a tile.
+
+Detailed routing was started on this global route, against the rule of
+starting it only with no overflow, so that the session could see how far
+it gets. Its outcome is in section 5.
+
+An early sign-off run on the tree database (``signoff run
+signoff/dfe_top.toml --early build/dfe_top/results/4_cts.odb``) passes its
+five groups. Its placement group judged only the taps, over the rows and
+the 67,760 cells that lie on them::
+
+    PASS  placement    2 of 2 items passed, 23 s
+    PASS  exceptions   3 of 3 items passed, 116 s
+    PASS  constrained  19 of 19 items passed, 116 s
+    PASS  sdc          21 of 21 items passed, 117 s
+    figures: timed_endpoints=25516 exceptions=2 excepted_endpoints=0

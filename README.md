@@ -50,10 +50,10 @@ so they are estimates.
 | Top setup at placement, SS, 5% OCV | WNS about -60 ps or better | -25.8 ps (reset fanout to the decision outputs) | top-route-1 |
 | Loop cycles 1 and 2 at placement | met | +8.2 ps (473 um), +163.2 ps (460 um) | top-route-1 |
 | Loop cycle 3 (inside the tile) | met | routed tile setup +4.6 ps | tile-recover-1 |
-| Top global-route overflow, 64 um spine | 0 | 331 at placement, none in the spine, at the west end of the lower half | top-route-1 |
+| Top global-route overflow, 64 um spine | 0 | 331 at placement, none in the spine, at the west end of the lower half; 2,786 after the tree | top-route-1 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | top tree: 455 to 584 ps, 128 ps spread at SS; 242 to 313 ps at FF | top-route-1 |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.4 ps, hold +9.9 ps, TNS 0, 3,874 hold buffers | top-route-1 |
-| Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass | `signoff run --early` |
+| Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI; the top's tree database passes too (25,516 timed endpoints) | `signoff run --early`, top-route-1 |
 | Top setup and hold in every mode, routed | met | not routed yet | |
 | Top static IR drop | 2% of the 3% | not run | |
 
