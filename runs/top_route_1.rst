@@ -75,6 +75,16 @@ the registers on leaves that took a moved clock gate. A faster trunk (more
 stages of lighter load, the long nets on M6 and M7) and the SRAMs on a
 trunk net of matching arrival are the next changes to the tree.
 
+A first try at the last of these was run on this placement, up to the
+balance and without repair: each SRAM clock pin went to the trunk, delay or
+tap net whose driver arrival plus 0.45 ps/um of wire came closest to the
+target. It was worse. The two nets chosen were delay stages 60 to 80 um
+from the memories, and the memory pins then arrived at 763 and 1,063 ps at
+SS. The latest ungated register rose to 627 ps and the ``axi`` registers
+to 597 to 609 ps, which is likely the memories' load on those stages; the
+cause was not traced further. The change was not kept; a memory
+needs a buffer of its own beside its pin.
+
 3. Global Route
 ===============
 
@@ -166,3 +176,25 @@ the 67,760 cells that lie on them::
     PASS  constrained  19 of 19 items passed, 116 s
     PASS  sdc          21 of 21 items passed, 117 s
     figures: timed_endpoints=25516 exceptions=2 excepted_endpoints=0
+
+5. Outcome
+==========
+
+After the global route the stage repaired slew and capacitance with global
+route parasitics (296 slew and 16 capacitance violations, 183 buffers
+inserted in 201 s) and legalized the cells (maximum move 3.1 um). Its
+incremental global route of the changed nets
+(``global_route -end_incremental``) had run for 48 minutes without a result
+when this work was landed, so detailed routing had not started and the top
+has no routed database, GDS or sign-off run yet. Not run for the top:
+``top-recover``, ``top-final``, ``top-views``, ``signoff run``, flat timing
+and the project checks that read the final database.
+
+The route needs, ahead of another attempt:
+
+- the ``sample_valid`` pipeline held in the spine region, so that no repair
+  chain crosses the tiles;
+- less vertical demand over the lower tiles of columns 0 and 1, where
+  the LMS engine's and the coefficients' nets have only M7;
+- a tighter tree, since in top-cts-2 most hold buffers sat on paths from
+  early registers into late ones; the 3,874 of this run were not sorted.

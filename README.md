@@ -17,11 +17,12 @@ The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
 its leakage recovered by Vt swap, and it signs off on its own:
 `signoff run signoff/dfe_tile.toml` gives SIGNOFF PASS (tile-recover-1). The
 top is placed on the recovered tile's views and its clock tree is built and
-repaired, but its detailed route has not finished, so the design as a whole
-is **not signed off**. Every check that a full run of the top would fail
+repaired, but its route stage has not reached detailed routing (its global
+route after the tree overflows by 2,786 units, top-route-1), so the design
+as a whole is **not signed off**. Every check that a full run of the top would fail
 stands in `signoff/pending` with its figure. The main open items are the
-top's global-route overflow at the west end of the lower half, its detailed
-route and GDS, the top's clock skew, flat timing across the levels, the
+top's global-route overflow (a repair chain across the tiles and the demand
+over the lower tiles of columns 0 and 1), its detailed route and GDS, the top's clock skew, flat timing across the levels, the
 top's Vt recovery and its hand-off views.
 
 The targets are listed against the measured results below. Each figure names
