@@ -143,6 +143,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_rules.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 
+# The detailed route stops before it starts on a guide above M7
+export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/route_check.tcl
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

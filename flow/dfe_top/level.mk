@@ -185,7 +185,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	@touch $@
 
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(TOP_FLOW)/,route_rules.tcl grt_layers.tcl grt_layers_end.tcl grt_repair.tcl config.mk),)
+	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(TOP_FLOW)/,route_rules.tcl grt_layers.tcl grt_layers_end.tcl grt_repair.tcl route_check.tcl config.mk),)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	@start=$$($(TOP_CLOCK)); \
