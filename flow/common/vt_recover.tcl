@@ -19,6 +19,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_recover.spef
 
+# The SDC sets port delays from the port registers' mean clock arrival,
+# so it is read with the parasitics in, and they are read again after it
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_recover.spef
+}
 set ::clock_tree_built 1
 source $::env(RECOVER_SDC)
 set_propagated_clock [all_clocks]
@@ -42,6 +47,14 @@ proc report_window {title} {
 }
 
 report_window "Before recovery"
+
+# A routed database can come in below the margin. Swaps are then held to
+# the slack it came in with, so recovery never makes setup worse.
+set start_slack [worst_slack max slow]
+if {$start_slack < $setup_margin} {
+  set setup_margin [expr {floor($start_slack * 100.0) / 100.0}]
+  puts "recover: setup comes in at $start_slack ps, so swaps are held to $setup_margin ps"
+}
 
 # ----------------------------------------------------------------------------
 # Candidates

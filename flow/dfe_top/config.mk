@@ -156,6 +156,11 @@ export ADDITIONAL_GDS       = $(TOP_TILE_GDS)
 export GDS_ALLOW_EMPTY      = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 
+# Vt-swap ECO on the routed top (eco_vt.tcl): setup margin at SS and hold
+# margin at FF, in ps, as in the stages before
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+
 # Vt recovery on the routed top (flow/common/vt_recover.tcl): setup margin
 # at SS and the falling slack steps, in ps
 export RECOVER_SETUP_MARGIN = 5

@@ -12,7 +12,7 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
-TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 
 # A relative BUILD counts from the repository root
 TOP_BUILD = $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_top
@@ -193,7 +193,21 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	echo "route $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/route.time
 	@touch $@
 
-# Leakage recovery by Vt swap on the routed database, which then becomes
+# Setup and hold ECO by Vt swap on the routed database
+.PHONY: top-eco
+top-eco: $(TOP_STAMPS)/eco.done
+
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_SDC) $(TOP_FLOW)/config.mk,)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell ECO_SDC=$(TOP_FLOW)/flow.sdc && \
+	echo "eco $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/eco.time
+	@touch $@
+
+# Leakage recovery by Vt swap on the ECO's database, which then becomes
 # 5_route.odb. The TT leakage before and after is written beside it.
 TOP_VT_LIBS = $(TOP_TILE_VIEWS)/dfe_tile_typ.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -201,15 +215,15 @@ TOP_VT_LIBS = $(TOP_TILE_VIEWS)/dfe_tile_typ.lib $(FLOW_HOME)/platforms/asap7/li
 .PHONY: top-recover
 top-recover: $(TOP_STAMPS)/recover.done
 
-$(TOP_STAMPS)/recover.sha: $(TOP_STAMPS)/route.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/common/vt_recover.tcl $(TOP_FLOW)/config.mk,)
+$(TOP_STAMPS)/recover.sha: $(TOP_STAMPS)/eco.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_4_eco.odb $(TOP_ROOT)/flow/common/vt_recover.tcl $(TOP_FLOW)/config.mk,)
 
 $(TOP_STAMPS)/recover.done: $(TOP_STAMPS)/recover.sha
 	@start=$$($(TOP_CLOCK)); \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_recover \
-	  RECOVER_INPUT=5_3_fillcell RECOVER_SDC=$(TOP_FLOW)/flow.sdc && \
+	  RECOVER_INPUT=5_4_eco RECOVER_SDC=$(TOP_FLOW)/flow.sdc && \
 	echo "recover $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/recover.time
-	VT_ODB=$(TOP_RESULTS)/5_3_fillcell.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
+	VT_ODB=$(TOP_RESULTS)/5_4_eco.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_before_recovery.txt
 	VT_ODB=$(TOP_RESULTS)/5_5_recover.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_after_recovery.txt
