@@ -84,10 +84,13 @@ handoff-tile: tile-final tile-views
 	mkdir -p $(HANDOFF)/dfe_tile
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/dfe_tile/dfe_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/dfe_tile/dfe_tile.v
+	NETLIST_ODB=$(TILE_FINAL_ODB) NETLIST_OUT=$(HANDOFF)/dfe_tile/dfe_tile_pg.v $(CHECK_TCL) flow/common/netlist_pg.tcl
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dfe_tile/dfe_tile.spef
-	cp $(TILE_WORK)/routed/dfe_tile.lef $(TILE_WORK)/routed/dfe_tile_slow.lib $(TILE_WORK)/routed/dfe_tile_fast.lib $(HANDOFF)/dfe_tile/
+	cp $(TILE_WORK)/routed/dfe_tile.lef $(TILE_WORK)/routed/dfe_tile_slow.lib $(TILE_WORK)/routed/dfe_tile_typ.lib \
+	  $(TILE_WORK)/routed/dfe_tile_fast.lib $(HANDOFF)/dfe_tile/
 	cp constraints/dfe_tile_func.sdc constraints/dfe_tile_shift.sdc $(HANDOFF)/dfe_tile/
-	VT_ODB=$(TILE_FINAL_ODB) VT_REPORT_ONLY=1 $(CHECK_TCL) scripts/vt_mix.tcl > $(HANDOFF)/dfe_tile/vt_report.txt
+	{ echo "Before recovery" && cat $(TILE_WORK)/vt_before_recovery.txt && echo && echo "Final" && \
+	  VT_ODB=$(TILE_FINAL_ODB) VT_REPORT_ONLY=1 $(CHECK_TCL) scripts/vt_mix.tcl; } > $(HANDOFF)/dfe_tile/vt_report.txt
 
 handoff-top: tile-views
 	$(MAKE) --no-print-directory top-views
@@ -95,12 +98,14 @@ handoff-top: tile-views
 	mkdir -p $(HANDOFF)/dfe_top
 	cp $(TOP_BUILD)/results/6_final.gds $(HANDOFF)/dfe_top/dfe_top.gds
 	cp $(TOP_BUILD)/results/6_final.v $(HANDOFF)/dfe_top/dfe_top.v
+	NETLIST_ODB=$(TOP_FINAL_ODB) NETLIST_OUT=$(HANDOFF)/dfe_top/dfe_top_pg.v $(CHECK_TCL) flow/common/netlist_pg.tcl
 	cp $(TOP_BUILD)/results/6_final.spef $(HANDOFF)/dfe_top/dfe_top.spef
 	cp $(TOP_BUILD)/views/results/dfe_top.lef $(TOP_BUILD)/views/results/dfe_top_slow.lib $(TOP_BUILD)/views/results/dfe_top_fast.lib $(HANDOFF)/dfe_top/
 	cp constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc $(HANDOFF)/dfe_top/
-	VT_ODB=$(TOP_FINAL_ODB) VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TILE_WORK)/routed/dfe_tile_typ.lib \
+	{ echo "Before recovery" && cat $(TOP_BUILD)/vt_before_recovery.txt && echo && echo "Final" && \
+	  VT_ODB=$(TOP_FINAL_ODB) VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TILE_WORK)/routed/dfe_tile_typ.lib \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
-	  $(CHECK_TCL) scripts/vt_mix.tcl > $(HANDOFF)/dfe_top/vt_report.txt
+	  $(CHECK_TCL) scripts/vt_mix.tcl; } > $(HANDOFF)/dfe_top/vt_report.txt
 
 # ============================================================================
 # Project checks beyond the sign-off command
