@@ -266,13 +266,13 @@ budgets count from is the neighbours' own (Specification, section 8.2).
 
 The trees built so far do not do this (top-cts-2). The latest balances the
 top's registers to a target of 477.6 ps at SS (top-route-2), and the port
-registers' own mean arrival was not reported. The routed figure will
-come from the top's sign-off run. Until then, any difference between the
-port registers' arrival and 600 ps shifts the neighbours' edges against the
-block's by that amount. Chip timing that reads the top's Liberty views will
-count the real arrival. The plan covers the remaining offset with the hold
-margin of the decision outputs, which are padded at FF (Specification,
-section 8.2).
+registers' own mean arrival was not reported there. Section 7.2 gives an
+estimate, and the routed figure will come from the top's sign-off run.
+Until then, any difference between the port registers' arrival and 600 ps
+shifts the neighbours' edges against the block's by that amount. Chip
+timing that reads the top's Liberty views will count the real arrival. The
+plan covers the remaining offset with the hold margin of the decision
+outputs, which are padded at FF (Specification, section 8.2).
 
 7. Port Timing
 ==============
@@ -311,7 +311,45 @@ placement parasitics, and after the repair on global-route parasitics
 setup was -23.8 ps and hold +9.8 ps (top-route-2). The
 routed port timing in both modes will come from the top's sign-off run.
 
-7.2 Tile
+7.2 Neighbours' Clock
+---------------------
+
+The neighbours clock their port registers at 600 ps of insertion on the
+shared lane clock (Specification, section 8.2), while the budgets of section
+7.1 count from the mean arrival at this block's port registers. Where the
+two differ, the sample inputs lose setup margin and the decision outputs
+lose hold margin by the difference. The flat timing script (``make
+flat-timing``) therefore times ``sample_data``, ``decision_data`` and
+``decision_valid`` a second time against registers at 600 ps, with the port
+delays and uncertainty of the constraints and the 5% derate. Setup is
+checked at SS and hold at SS and FF, and every slack must be at least 0. At
+FF the neighbours' registers are taken at 600 ps scaled by the ratio of the
+mean arrival at this block's port registers at FF to that at SS, since the
+neighbours' trees are built from the same kit's clock cells. A port group
+that matches no port or reaches no register fails the check.
+
+The arrivals at the port registers are listed in the following table, as
+minimum, mean and maximum in ps, each midway between the register's early
+and late arrival. They are an estimate from the script on the clock-tree
+database of top-route-2 with the recovered tile (tile-recover-1) and
+without the top's parasitics, so the top's clock wires are left out.
+
+=====================================  =========  =======================  =======================
+Ports                                  Registers  SS                       FF
+=====================================  =========  =======================  =======================
+``sample_data``                        448        274.1 / 279.8 / 302.3    161.9 / 165.4 / 178.4
+``decision_data``, ``decision_valid``  129        272.9 / 273.4 / 273.5    160.9 / 161.2 / 161.3
+=====================================  =========  =======================  =======================
+
+On this estimate the neighbours' registers are taken at 354.5 ps at FF. The
+sample inputs meet setup by 102.4 ps at SS and hold by 195.4 ps at FF, and
+the decision outputs meet setup by 882.8 ps but miss hold by 257.8 ps at SS
+and 162.7 ps at FF. Without the top's wires the registers arrive about
+180 ps earlier than with placement parasitics (section 6.2), so these
+slacks are not the block's. The figures of the routed top will come from
+its flat timing.
+
+7.3 Tile
 --------
 
 The tile's ports are joined inside the top, and its budgets split the core

@@ -48,6 +48,18 @@ if {$alone} {
 set insertion_max 600.0
 set skew_max      100.0
 
+# Port groups of the top timed against the neighbours' registers
+set port_groups {
+  samples   {input  {sample_data[*]}}
+  decisions {output {decision_data[*] decision_valid}}
+}
+
+# Clock insertion of the neighbours' registers, in ps. Both neighbours
+# balance to the cap at SS (the specification, section 8.2). Without
+# FLAT_OUTSIDE_FF the FF figure is scaled from our own port registers below.
+set outside_ss [setting FLAT_OUTSIDE_SS 600.0]
+set outside_ff [setting FLAT_OUTSIDE_FF ""]
+
 # ============================================================================
 # One corner in one sta session
 # ============================================================================
@@ -297,7 +309,195 @@ proc run_corner {corner} {
     emit clock $corner $name $part $count [format "%.2f %.2f %.2f %.2f %.2f %.2f" [expr {$sum / $count}] $low $high \
       [expr {$high - $low}] $earliest $latest] $low_pin $high_pin
   }
+  if {!$alone} {
+    port_timing $corner $source_late $source_early
+  }
   emit end $corner [elapsed $start]
+}
+
+# The sign-off counts the port budgets from the mean clock arrival at our
+# own port registers, while the neighbours' registers sit at their own
+# insertion. Each port group is therefore timed again against a virtual
+# clock of the group's clock period, with the neighbours' insertion as its
+# ideal latency and the SDC's own port delays and uncertainty, which are
+# read back from the session. An ideal latency takes no derate.
+proc port_timing {corner source_late source_early} {
+  global port_groups work
+  set outside [setting FLAT_OUTSIDE ""]
+  if {![string is double -strict $outside] || $outside < 0} {
+    error "FLAT_OUTSIDE is '$outside', not a time in ps"
+  }
+
+  # Ports of each group
+  set member [dict create]
+  foreach {group spec} $port_groups {
+    lassign $spec direction patterns
+    set ports($group) {}
+    foreach pattern $patterns {
+      set matched [get_ports -quiet $pattern]
+      if {![llength $matched]} {
+        error "port pattern $pattern of $group matches nothing"
+      }
+      foreach port $matched {
+        if {[get_property $port direction] ne $direction} {
+          error "[get_full_name $port] of $group is not an $direction"
+        }
+        lappend ports($group) $port
+        dict set member [get_full_name $port] $group
+      }
+    }
+  }
+
+  # Port delays and uncertainty as the session holds them
+  set written $work/$corner.constraints.sdc
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set lines [split [read $handle] \n]
+  close $handle
+  set delays [dict create]
+  set uncertainty [dict create]
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\](.*) \[get_ports \{([^\}]+)\}\]$} $line -> direction value clock options port]} {
+      if {![dict exists $member $port]} {
+        continue
+      }
+      set flags [regexp -all -inline -- {-[a-z_]+} $options]
+      foreach flag $flags {
+        if {$flag ni {-min -max -rise -fall -add_delay -reference_pin}} {
+          error "port delay with $flag not handled: $line"
+        }
+      }
+      set sides [lsearch -all -inline -regexp $flags {^-(min|max)$}]
+      if {![llength $sides]} {
+        set sides {-min -max}
+      }
+      set group [dict get $member $port]
+      foreach side $sides {
+        dict set delays $group [string range $side 1 end] $value 1
+      }
+      dict set delays $group clock $clock 1
+      dict set delays $group direction $direction 1
+      dict set delays $group port $port 1
+    } elseif {[regexp {^set_clock_uncertainty(?: -(setup|hold))? (\S+) (.+)$} $line -> check value clocks]} {
+      set checks [expr {$check eq "" ? {setup hold} : $check}]
+      foreach clock [string map {\[get_clocks "" \{ "" \} "" \] ""} $clocks] {
+        foreach check $checks {
+          dict set uncertainty $clock $check $value
+        }
+      }
+    }
+  }
+
+  # One clock, one delay each way and the right direction for every group
+  set registers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [$pin instance]] $pin
+  }
+  foreach {group spec} $port_groups {
+    lassign $spec direction patterns
+    if {![dict exists $delays $group]} {
+      error "the SDC gives $group no port delay"
+    }
+    set held [dict get $delays $group]
+    foreach key {port clock direction max min} {
+      if {![dict exists $held $key]} {
+        error "the SDC gives $group no $key delay"
+      }
+      set values($key) [dict keys [dict get $held $key]]
+    }
+    if {[llength $values(port)] != [llength $ports($group)]} {
+      error "the SDC gives [llength $values(port)] of the [llength $ports($group)] $group ports a delay"
+    }
+    foreach key {clock direction max min} {
+      if {[llength $values($key)] != 1} {
+        error "the SDC gives $group more than one $key: $values($key)"
+      }
+    }
+    if {$values(direction) ne $direction} {
+      error "the SDC gives $group an $values(direction) delay"
+    }
+    set clock_name $values(clock)
+    if {![dict exists $uncertainty $clock_name setup] || ![dict exists $uncertainty $clock_name hold]} {
+      error "the SDC gives $clock_name no setup and hold uncertainty"
+    }
+
+    # Port registers, found from the ports. The arrival of each is midway
+    # between its early and late arrival, as the budgets count it.
+    set found [dict create]
+    foreach port $ports($group) {
+      if {$direction eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+      }
+      if {![llength $ends]} {
+        error "[get_full_name $port] reaches no register"
+      }
+      foreach end $ends {
+        set cell [get_full_name [$end instance]]
+        if {![dict exists $registers $cell] || [string match fakeram_* [get_property [$end instance] ref_name]]} {
+          error "[get_full_name $port] reaches [get_full_name $end], which is no port register"
+        }
+        dict set found $cell [dict get $registers $cell]
+      }
+    }
+    set arrivals {}
+    dict for {cell pin} $found {
+      set clocks [get_property $pin clocks]
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name \
+          || ![string is double -strict $late] || ![string is double -strict $early]} {
+        error "port register $cell of $group is not clocked by $clock_name alone"
+      }
+      lappend arrivals [expr {($late - [dict get $source_late $clock_name] + $early - [dict get $source_early $clock_name]) / 2}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    emit ports $corner $group $clock_name [llength $ports($group)] [llength $arrivals] $direction $values(max) $values(min) \
+      [format "%.2f %.2f %.2f" [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+
+    # Virtual clock of the neighbour. The period is written with every
+    # digit, since clocks a rounding apart would be timed as unrelated.
+    set reference [get_clocks $clock_name]
+    if {[lindex [$reference waveform] 0] != 0} {
+      error "$clock_name does not rise at 0"
+    }
+    set virtual outside_$group
+    create_clock -name $virtual -period [format %.12f [sta::time_sta_ui [$reference period]]]
+    if {[[get_clocks $virtual] period] != [$reference period]} {
+      error "$virtual has not the period of $clock_name"
+    }
+    set_clock_latency $outside [get_clocks $virtual]
+    set_clock_uncertainty -setup [dict get $uncertainty $clock_name setup] [get_clocks $virtual]
+    set_clock_uncertainty -hold  [dict get $uncertainty $clock_name hold]  [get_clocks $virtual]
+    if {$direction eq "input"} {
+      set_input_delay -clock $virtual -add_delay -max $values(max) $ports($group)
+      set_input_delay -clock $virtual -add_delay -min $values(min) $ports($group)
+    } else {
+      set_output_delay -clock $virtual -add_delay -max $values(max) $ports($group)
+      set_output_delay -clock $virtual -add_delay -min $values(min) $ports($group)
+    }
+  }
+
+  # Setup is a check at SS only, hold at both corners
+  set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
+  set file $work/$corner.ports.rpt
+  close [open $file w]
+  foreach {group spec} $port_groups {
+    set direction [lindex $spec 0]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set virtual [get_clocks outside_$group]
+    foreach {check path_delay} $checks {
+      set ends [sta::find_timing_paths $side $virtual -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        error "no $check path of $group against the outside registers"
+      }
+      set end [lindex $ends 0]
+      emit portcheck $corner $group $check $outside [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]
+      report_checks $side $virtual -path_delay $path_delay -format full_clock_expanded -digits 2 >> $file
+    }
+  }
 }
 
 if {[info exists ::env(FLAT_CORNER)]} {
@@ -342,6 +542,15 @@ if {$report_only ni {0 1}} {
 if {![llength $corners] || [llength [lsearch -all -inline -not -regexp $corners {^(SS|FF)$}]]} {
   fail "FLAT_CORNERS is '$corners', a list of SS and FF"
 }
+if {![string is double -strict $outside_ss] || $outside_ss < 0} {
+  fail "FLAT_OUTSIDE_SS is '$outside_ss', not a time in ps"
+}
+if {$outside_ff ne "" && (![string is double -strict $outside_ff] || $outside_ff < 0)} {
+  fail "FLAT_OUTSIDE_FF is '$outside_ff', not a time in ps"
+}
+if {!$alone && "FF" in $corners && "SS" ni $corners && $outside_ff eq ""} {
+  puts "flat_timing: without an SS session or FLAT_OUTSIDE_FF the ports' FF figure cannot be formed, so this run fails"
+}
 file mkdir $work
 set work [file normalize $work]
 set env(FLAT_TILE_NETLIST) [file normalize $tile_netlist]
@@ -369,6 +578,7 @@ set script [file normalize [info script]]
 set sessions {}
 foreach corner $corners {
   set env(FLAT_CORNER) $corner
+  set env(FLAT_OUTSIDE) [expr {$corner eq "FF" && $outside_ff ne "" ? $outside_ff : $outside_ss}]
   set log $work/$corner.log
   set command "timeout $timeout sta -no_splash -threads 1 -exit $script > $log 2>&1; echo \$?"
   set channel [open |[list sh -c $command] r]
@@ -424,6 +634,10 @@ foreach {corner channel log} $sessions {
       puts "flat_timing: $where: $count SRAM clock pins, left out of insertion and skew: [string map {, {, } = { at }} $pins] ps"
     } elseif {[regexp {^FLAT clock (\S+) (\S+) (all|tile|top) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> where clock part count mean low high skew earliest latest low_pin high_pin]} {
       dict set results $where clock $clock $part [list $count $mean $low $high $skew $earliest $latest $low_pin $high_pin]
+    } elseif {[regexp {^FLAT ports (\S+) (\S+) (\S+) (\d+) (\d+) (input|output) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> where group clock ports count direction delay_max delay_min low mean high]} {
+      dict set results $where ports $group [list $clock $ports $count $direction $delay_max $delay_min $low $mean $high]
+    } elseif {[regexp {^FLAT portcheck (\S+) (\S+) (setup|hold) (\S+) (\S+) (\S+) (\S+)$} $line -> where group check outside slack from to]} {
+      dict set results $where portcheck $group $check [list $outside $slack $from $to]
     } elseif {[regexp {^FLAT end (\S+) (\S+)$} $line -> where seconds]} {
       set ended 1
       dict set results $where seconds $seconds
@@ -489,12 +703,85 @@ foreach corner $corners {
     }
   }
 }
+
+# ============================================================================
+# Ports against the neighbours' registers
+# ============================================================================
+
+if {!$alone} {
+  puts [format "%-6s %-9s %-5s %-6s %9s %9s %6s %6s %12s %12s %12s" corner group clock delay delay_max delay_min ports regs \
+    arrival_min arrival_mean arrival_max]
+  foreach corner $corners {
+    set port_count($corner) 0
+    set port_sum($corner) 0.0
+    foreach {group spec} $port_groups {
+      if {![dict exists $results $corner ports $group]} {
+        fail "$corner has no port register figures for $group"
+      }
+      lassign [dict get $results $corner ports $group] clock ports count direction delay_max delay_min low mean high
+      puts [format "%-6s %-9s %-5s %-6s %9.2f %9.2f %6d %6d %12.2f %12.2f %12.2f" $corner $group $clock $direction \
+        $delay_max $delay_min $ports $count $low $mean $high]
+      incr port_count($corner) $count
+      set port_sum($corner) [expr {$port_sum($corner) + $count * $mean}]
+    }
+  }
+
+  # At FF the neighbours' registers are taken at the SS figure scaled by
+  # the ratio of our own port registers' mean arrival at FF to that at SS.
+  # Their trees are built from the same kit's clock buffers and wires as
+  # ours, so they speed up between the corners by about the same factor.
+  set figure(SS) $outside_ss
+  if {$outside_ff ne ""} {
+    set figure(FF) $outside_ff
+    puts [format "flat_timing: outside registers at %.2f ps at SS and %.2f ps at FF, as given" $outside_ss $outside_ff]
+  } elseif {"SS" in $corners && "FF" in $corners} {
+    set mean_ss [expr {$port_sum(SS) / $port_count(SS)}]
+    set mean_ff [expr {$port_sum(FF) / $port_count(FF)}]
+    set figure(FF) [expr {$outside_ss * $mean_ff / $mean_ss}]
+    puts [format "flat_timing: outside registers at %.2f ps at SS and %.2f ps at FF (port registers at %.2f ps at FF and %.2f ps at SS)" \
+      $outside_ss $figure(FF) $mean_ff $mean_ss]
+  } elseif {"FF" in $corners} {
+    fail "the outside registers' FF figure needs the port registers' SS arrival: run SS with FF, or give FLAT_OUTSIDE_FF"
+  }
+
+  # A session that was not given the FF figure timed hold at the SS figure.
+  # The outside clock is ideal and shares no path with ours, so a change of
+  # its latency moves every port slack of the group by the same amount.
+  puts [format "%-6s %-9s %-6s %10s %10s" corner group check outside_ps wns_ps]
+  set port_paths {}
+  foreach corner $corners {
+    foreach {group spec} $port_groups {
+      set direction [lindex $spec 0]
+      foreach check [expr {$corner eq "SS" ? {setup hold} : {hold}}] {
+        if {![dict exists $results $corner portcheck $group $check]} {
+          fail "$corner has no port $check figure for $group"
+        }
+        lassign [dict get $results $corner portcheck $group $check] used slack from to
+        set sense [expr {($direction eq "input") == ($check eq "hold") ? 1 : -1}]
+        set slack [expr {$slack + $sense * ($figure($corner) - $used)}]
+        puts [format "%-6s %-9s %-6s %10.2f %10.2f" $corner $group $check $figure($corner) $slack]
+        lappend port_paths [format "flat_timing: %s %s %s %8.2f ps  %s -> %s" $corner $group $check $slack $from $to]
+        if {$slack < 0} {
+          lappend misses [format "port %s %s %s %.2f ps" $check $group $corner $slack]
+        }
+      }
+    }
+  }
+  foreach line $port_paths {
+    puts $line
+  }
+}
+
 foreach corner $corners {
   puts "flat_timing: $corner session [dict get $results $corner seconds] s"
 }
 puts "flat_timing: $design, corners [join $corners {, }], [elapsed $total_start] s in all, reports in $work"
 
-set summary [expr {[llength $misses] ? [join $misses {, }] : "setup and hold met, insertion and skew within limits"}]
+set met "setup and hold met, insertion and skew within limits"
+if {!$alone} {
+  append met ", ports met against the neighbours' registers"
+}
+set summary [expr {[llength $misses] ? [join $misses {, }] : $met}]
 if {$estimate} {
   set summary "ESTIMATE without the top's parasitics: $summary"
 }
