@@ -117,9 +117,9 @@ TOP_FINAL_ODB  = $(TOP_BUILD)/results/6_final.odb
 CHECK_TCL      = openroad -no_init -no_splash -exit
 
 .PHONY: checks scan-flush-placed scan-flush-tile scan-flush-top xsim xsim-tile xsim-top loop-registers vt-mix vt-mix-tile vt-mix-top \
-        flat-timing channels ir-sum
+        flat-timing channels ir-sum mutant-proof
 
-checks: scan-flush-tile scan-flush-top xsim loop-registers vt-mix flat-timing channels ir-sum
+checks: scan-flush-tile scan-flush-top xsim loop-registers vt-mix flat-timing channels ir-sum mutant-proof
 
 # Chains of the placed tile, in CI
 scan-flush-placed: tile-place
@@ -165,6 +165,11 @@ flat-timing:
 # Plain channels between the tiles, spine height and outline
 channels:
 	CHANNEL_ODB=$(TOP_FINAL_ODB) $(CHECK_TCL) scripts/channels.tcl
+
+# Equivalence proofs of the two surviving control mutants of the top, about
+# seven minutes, so outside the test command
+mutant-proof:
+	MUTANT_WORK=$(CHECK_WORK)/mutant_proof tclsh scripts/mutant_proof.tcl
 
 # Static IR drop per rail summed over the levels, from the sign-off reports
 ir-sum:

@@ -234,12 +234,14 @@ passing).
        run that shows it.
      - The ``registers`` case drives writes with ``awvalid`` and ``wvalid``
        apart both ways, holds ``bready`` and ``rready`` low, and reads the
-       search registers while the search is idle. Both mutants still survive,
-       and the argument that no legal AXI4-Lite sequence or input can expose
-       them is given in the verification plan, section 5. No proof of either
-       argument was run.
-     - ``signoff run signoff/dfe_top.toml --only mutants``.
-     - 30 of 30 and 18 of 20 control mutants, before and after
+       search registers while the search is idle. Both mutants still survive.
+       Each mutated module is proved equal to the original at its outputs by
+       k-induction under the AXI4-Lite handshake rules (verification plan,
+       section 5); the search mutant only with ``scan_en`` low.
+     - ``signoff run signoff/dfe_top.toml --only mutants``;
+       ``make mutant-proof``.
+     - 30 of 30 and 18 of 20 control mutants; both survivors proved
+       equivalent (``make mutant-proof``)
    * - R3-6
      - low
      - The top is 57,850 cells without buffers, 2.9 times the 20,000

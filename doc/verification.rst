@@ -81,37 +81,61 @@ and 20 more in control logic. On ``dfe_top`` the benches catch 30 of 30 and
 18 of 20 control mutants in the ``mutants`` check of ``signoff run
 signoff/dfe_top.toml``, both before and after the ``registers`` case gained
 its writes with ``awvalid`` and ``wvalid`` apart, its held responses behind
-them and its reads of the search registers while the search is idle. The two
-control survivors are described below with the reason that no test can catch
-them. The check counts both as survivors because its proof, which takes any
-inputs and not only legal AXI4-Lite sequences, did not show them equivalent.
+them and its reads of the search registers while the search is idle. The
+check's own proof takes any inputs and stops after about a minute, and it
+decided neither of the two survivors.
 
-The first survivor inverts the enable of ``write_address_q`` and
-``write_data_q`` in ``register_bank``, the word that a weight or delay write
-passes to the core. The register then loads at every axi edge except the
-handshake of an accepted weight or delay write, so at that handshake it holds
-``awaddr`` and ``wdata`` as sampled one axi edge earlier. The core takes the
-word with the one-cycle strobe that follows the handshake, before the next
-axi edge. ``awready`` and ``wready`` rise only at an edge that samples both
-valids high (interface specification, section 5), and AXI requires the master
-to hold the address and the data stable from their valid until the handshake.
-The word sampled one edge before the handshake is therefore always the word
-of the handshake, and only a master that changes ``awaddr`` or ``wdata``
-while its valid is high could tell the mutant from the design. The
-``registers`` case drives another address and other data on each bus until
-its valid rises, and the mutant survives it, as the argument predicts.
+Both survivors are proved equivalent to the original by ``make
+mutant-proof``, which runs ``scripts/mutant_proof.tcl``. The script rebuilds
+each mutant from ``rtl/`` with a sed edit kept in
+``tests/cases/mutant_proof/``, reads the original and the mutant side by side
+in a miter with shared inputs, and proves with SymbiYosys (``smtbmc`` with
+Yices, multiclock) that every output is equal in every cycle. The registers
+that a mutant leaves alone are asserted equal as well, and serve as the
+strengthening of the k-induction. The proofs are listed in the following
+table, with the times of one run of ``make mutant-proof`` (6.8 minutes in
+all). A solver step is half a core cycle.
+
+===============================  =================================================  ========  ==========  =====
+Survivor                         Miter                                              Depth     Result      Time
+===============================  =================================================  ========  ==========  =====
+``register_bank.sv``, line 282   ``register_bank`` and ``lms_engine`` in each copy  10 steps  equivalent  116 s
+``delay_search.sv``, line 201    ``delay_search`` with free memory read words       4 steps   equivalent  295 s
+===============================  =================================================  ========  ==========  =====
+
+The first survivor inverts the enable of ``write_address_q`` in
+``register_bank``, while ``write_data_q`` keeps its own. The register then
+loads at every axi edge except the handshake of an accepted weight or delay
+write. The miter holds ``lms_engine`` as well, because it is the only reader
+of ``write_address``. The master of the proof follows the AXI4-Lite rules.
+Every valid is low while ``s_axi_aresetn`` is low, a valid that was not taken
+stays high with its address or data unless a reset drops the transfer,
+``bready`` and ``rready`` are free, and the first axi edge samples the reset
+low (interface specification, section 5). Both copies start from one state,
+and the core inputs, ``scan_en`` among them, are free. Under these rules every
+output of the pair and every register but ``write_address_q`` is equal in
+every cycle, and ``write_address`` is equal whenever ``write_strobe`` is high.
 
 The second survivor holds the read window condition of the decision memory at
 1 in ``delay_search``, so the decision memory is read in every cycle of a
-correlation pass instead of its first 250. The extra reads start with the last
-error read of the pass, after its last decision word, and the search still
-makes no read while it is idle. A read never changes the memory, and no
-capture write falls inside the correlation, since the sixteen passes end
-before the end boundary and the next capture begins after the next start
-boundary (specification, section 6.1). The correlator forms the window of each
-error word from the two decision words read just before it, and every pass
-reads its first two decision words before its first error word, so the extra
-words are replaced before any window uses them. The mutant therefore changes
-no output under any inputs. It survives the three search cases, although in
-the first search of ``search_rank`` one lane miscounted at any offset would
-change the chosen offset. Neither argument was checked by a proof of its own.
+correlation pass instead of its first 250. The memory macros are replaced by
+models whose read words are free, except that both copies get one word when
+both read one address in one cycle. This is sound because the proof also
+shows that both copies write the same words. ``scan_en`` is held low, both
+copies start from one state with the same memory contents, and the first core
+edge is a reset. Under these conditions every output of ``delay_search`` is
+equal in every cycle, for any other inputs. The induction rests on the pass
+schedule of the original, which the proof asserts too. It relates the step
+counter to the pass and local counters, and gives the local cycles of each
+read and pipeline flag.
+
+The check still counts both mutants as survivors, so its figure stays at 18
+of 20. The proofs cover the RTL, with the clock gates as latch models and the
+memories as free read words. The second is proved with ``scan_en`` low only.
+In the RTL, which has no scan chain, ``scan_en`` does nothing but open the
+clock gates. The script fails when an edit no longer matches the RTL, on a
+counterexample and on an induction that does not close. It was run on two
+edits that are not equivalent. With bit 0 of the written address inverted, a
+float delay write handshaken at the third axi edge after reset reaches
+``lms_engine`` with another address. With a decision read window one word
+short, the induction does not close. Both runs ended with FAIL.
