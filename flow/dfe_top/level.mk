@@ -12,7 +12,7 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
-TOP_ROUTE_CORES ?= 12
+TOP_ROUTE_CORES ?= 14
 
 # A relative BUILD counts from the repository root
 TOP_BUILD = $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_top
