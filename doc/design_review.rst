@@ -307,4 +307,8 @@ passing).
      - Kept: each pin is reached from M7 above it, which the top routes over
        the tiles. The tile is signed off with these pins.
      - Pin access in the top's detailed route.
-     - open: needs the routed top
+     - open: the fault holds. After five iterations of the top's detailed
+       route, 3,893 of its 3,931 violations lie at the tiles' pin edges
+       (M6 shapes that are not rectangles, M7 and M6 shorts and spacing, V6
+       cuts), in every column (top-route-3). The fix changes the tile's
+       pins and is reviewed before its run.
