@@ -87,13 +87,52 @@ would have ended after the time left in the working day, and the run can
 only save its database at its end. It was therefore stopped after
 iteration 6, and the same route was started again with an end at iteration
 7 and 14 threads, so that the stages after routing could run on a saved
-database (section 3). The pin edges need a change of the tile's pins,
-which is open (section 5).
+database (section 3).
 
 3. Bounded Detailed Route
 =========================
 
-Not finished when this was written.
+The bounded route ran the same stage from the same database with 14 threads
+and an end at iteration 7 (``DETAILED_ROUTE_END_ITERATION=7``). Its counts
+equal those of the run with 12 threads iteration by iteration (37,243,
+12,282 and so on), so the router's result does not depend on the thread
+count. The end at iteration 7 runs eight iterations (0 to 7). The route
+took 2 hours 16 minutes (8,183 s) with a peak of 25.1 GB, and ended with
+3,638 violations on 1,214,954 um of wire, none of it on M8::
+
+    [INFO DRT-0199]   Number of violations = 3638.
+    Viol/Layer          M2     M3     M4     V4     M5     V5     M6     V6     M7
+    Rect Only            0      0      0      0      0      0    820      0      0
+    Short                1      2      2      0    318      0    435    271    817
+    Total wire length on LAYER M8 = 0 um.
+
+All 3,638 lie at the tiles' pin rows; the 38 in the spine of iteration 5
+were cleared. The picture of their places is
+``runs/pictures/dfe_top_route_drc.png``.
+
+The places of the violations were then compared with the M7 supply straps
+of the top's grid, which are 0.544 um wide, one every 5.4 um, and run over
+the tiles and across their pin rows. The straps cover 10% of the die's
+width and the band within 1 um of them 48%, yet 45% of the violations of
+the final report lie on a strap and 91% within 1 um of one (45% and 90% in
+the report of iteration 5). A strap that crosses a pin row covers
+about three pins, which the top can then reach only by M6 jogs between the
+stubs, and the DRC report names the straps themselves in the shorts::
+
+    violation type: Short
+        srcs: net:coef_ffe\[8\] net:VSS
+        bbox = (14.1440, 77.1730) - (14.1520, 77.4190) on Layer M7
+    violation type: Rect Only
+        srcs: net:coef_ffe\[8\]
+        bbox = (13.9680, 77.1840) - (14.0320, 77.2160) on Layer M6
+
+The fix is in the top's grid, not in the tile: each M7 strap is cut 1 um
+clear of every tile's pin row, and a piece that no cut joins to another
+layer is removed (``pdn_pin_bands.tcl``, a hook after the grid is built).
+On the floorplan database of top-route-2 it cuts 208 strap crossings,
+removes no piece, and ``check_power_grid`` finds both supply nets in one
+piece. It needs the top to be built again from its floorplan, so this run
+goes on without it.
 
 4. Stages after Routing
 =======================
@@ -103,11 +142,12 @@ Not run when this was written.
 5. Open
 =======
 
-- The pin edges of the tiles. The tile's pins must give the top room to
-  reach them: two staggered rows of longer M6 stubs, or M5 pins on the
-  horizontal edges, which the top reaches on the same layer from the
-  channel. Either changes the tile and its views, so both levels are built
-  again.
+- The pin edges of the tiles. The next top run is built from its
+  floorplan with the M7 straps cut at the pin rows. About 10% of the
+  violations lay more than 1 um from a strap. If the route still leaves
+  violations at the pin rows, the tile's pins must give the top more room
+  (two staggered rows of longer M6 stubs, or M5 pins on the spine-facing
+  edge), which changes the tile and its views.
 - A hold-padding ECO at the decision outputs (section 4 of the flat-timing
   check) was tried on a copy of the routed tile as a stand-in: the hold
   repair inserted no buffer on paths to output ports, and the detailed
