@@ -135,3 +135,14 @@ Figures at placement use placement parasitics and an ideal clock.
      - not reached
      - 347.058 x 364.770 um; flops 459 to 527 ps, spread 68 ps (SS)
      - ``top_route_2.rst``
+   * - top-route-3
+     - ``dfe_top``
+     - detailed route, stopped after iteration 6 and run again to an end
+       at iteration 7; ECO, Vt recovery and final stage as a trial
+     - -114.0 after the ECO (extracted, with the route's violations)
+     - see record
+     - -19.0 (FF)
+     - not run (global route of top-route-2)
+     - 3,638, all at the tiles' pin rows; no wire on M8
+     - 1,214,954 um of wire
+     - ``top_route_3.rst``

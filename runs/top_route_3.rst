@@ -137,7 +137,69 @@ goes on without it.
 4. Stages after Routing
 =======================
 
-Not run when this was written.
+The bounded route's database went through fill and the new Vt-swap ECO
+stage (``eco_vt.tcl``), which extracts the routed wires and times the flow's
+SDC at SS and FF with 5% OCV. The route still holds the 3,638 violations of
+section 3, whose shorts and detours at the pin rows are in the extracted
+wires, so these figures describe this database only. After the ECO the
+worst paths read as follows::
+
+    max_delay/setup group core
+    gen_tile[3].u_tile/tap_decision[19] (dfe_tile) 1348.67 1462.68 -114.01 (VIOLATED)
+    u_delay_search/u_capture_gate/u_icg/ENA (ICGx1_ASAP7_75t_R) 1262.47 1348.39  -85.92 (VIOLATED)
+    clock_gate_copy_5/ENA (ICGx1_ASAP7_75t_R) 1289.32 1349.47  -60.15 (VIOLATED)
+    min_delay/hold group core
+    u_reset_tree/reset_south_n$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  239.09  220.13  -18.96 (VIOLATED)
+    u_coef_broadcast/coef_ffe[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  202.66  197.47   -5.19 (VIOLATED)
+
+The worst setup path is loop cycle 2, from the spine's decision registers
+to the tile in the south-west corner. The ECO moved 973 cells one Vt step
+faster in eight rounds and 36 one step slower, 926 cells in all, and the
+paths below the 5 ps margin fell from 380 to 131. The rest carry no cell
+that it may swap.
+
+Two faults of the project's scripts showed here:
+
+- The stages' own figure of the worst slack took the first path that
+  ``find_timing_paths`` returns, which is the worst of the first path
+  group (``axi``), not of the design. The ECO log therefore reads setup
+  +125.07 ps while the core group misses by 114 ps. The scripts now ask
+  for paths sorted by slack.
+- The recovery stage stopped with an error when a path came in below its
+  margin with no swap on it. It now leaves the cells of such paths at their
+  Vt and takes swaps back only from paths that fall below the margin.
+
+The recovery stage was then tried twice on the ECO's database and stopped
+both times. After its first step (cells with 80 ps of slack or more moved
+one step slower, 20,880 swaps, 2,101 and then 2,891 taken back) the worst
+setup path read -195.76 ps against -114.01 ps before, and the take-back
+found no swap on any of the 372 failing paths that it searched, so it
+stopped taking back. Which cells made that path slower was not found in
+the time of the run. The final stage therefore ran on the ECO's database,
+without recovery. Its Vt mix and TT leakage, from ``scripts/vt_mix.tcl``
+on ``5_4_eco.odb``, are as follows::
+
+    Vt        cells   share    leakage_uW   share
+    LVT       12263   18.4%        22.350   10.3%
+    RVT       34622   52.1%         4.319    2.0%
+    SLVT      19630   29.5%       190.477   87.7%
+    total     66515               217.145
+    vt_mix: macro leakage 257.800 uW
+
+The top keeps the mix (SLVT at most 35%, RVT at least 30%) without
+recovery. Its TT leakage after recovery is not measured.
+
+Flat timing (``scripts/flat_timing.tcl``) was run on the ECO's netlist and
+SPEF with the tile's. It fails as not measured, since 242 drivers are only
+partly annotated, all on the clock trunk (next paragraph). With the trunk's
+wires partly missing, the flops read 284 to 391 ps at SS, far below the
+tree's figures, so none of its slack, insertion or port figures is kept
+here.
+
+The extracted SPEF names the internal nodes of some clock-trunk nets
+(``core_tap_1_3``, ``core_tile_0``) like pins of instances with the same
+names, and OpenSTA drops those nodes with STA-1652. The trunk's nets and
+buffers must get different names before the next run's figures are read.
 
 5. Open
 =======

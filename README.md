@@ -16,51 +16,54 @@ onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
 its leakage recovered by Vt swap, and it signs off on its own:
 `signoff run signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks
-(tile-recover-1, run again on this checkout with the locked die-area goal).
-The top has a revised floorplan (every long east-west net in the spine,
-12 um column channels, tile rows aligned to the router's gcells). Its clock
-tree clocks the SRAMs on buffers of their own and restitches the scan chains
-by clock leaf, which halved the hold buffers, and its global route after the
-tree has no overflow (top-route-2). With the repair on global-route
-parasitics the top reads setup -23.8 ps and hold +9.8 ps at that stage. Its
-detailed route had not finished when this was written (its first pass left
-35,961 violations, and some wire on M8, which signals must not use), so
-there is no routed top, top GDS or top sign-off run yet, and the design as
-a whole is **not signed off**. Every check that a full run of the top would fail
+(tile-recover-1). The top is placed, clocked and globally routed with no
+overflow (top-route-2). Its detailed route (top-route-3) keeps every signal
+on M7 and below, but after eight iterations it still holds 3,638
+violations, all at the tiles' pin rows, and 91% of them within 1 um of an
+M7 supply strap that crosses a pin row. The grid now cuts those straps
+clear of the pin rows (`flow/dfe_top/pdn_pin_bands.tcl`), which takes the
+top back to its floorplan; that run has not been made. The routed top of
+top-route-3 went through the Vt-swap ECO and the final stage to a GDS, as
+a trial of those stages. On its extracted wires, which still
+carry the pin-row violations, it misses setup by 114.0 ps and hold by
+19.0 ps, and the recovery stage made setup worse, so it was left out. The design as a whole is
+**not signed off**. Every check that a full run of the top would fail
 stands in `signoff/pending` with its figure.
 
 The targets are listed against the measured results below. Each figure names
-the run that made it; `runs/README.rst` has the run table and records. Top
-figures rest on the tile's abstract views and the SRAMs' typical-only models,
-so they are estimates.
+the run that made it and the commit of the flow that ran;
+`runs/README.rst` has the run table and records. Top figures rest on the
+tile's abstract views and the SRAMs' typical-only models, so they are
+estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 64 symbols a cycle, no stall | 64 | top bench, `workload` |
-| Input-to-decision latency | at most 9 cycles | 6 | top bench, `workload` |
-| Bit-exact against the reference model | every output bit, every cycle | 12 of 12 top runs pass | `signoff --only bench`, dfe_top |
-| Tile bench | every tile output, every cycle | 5 of 5 runs pass | `signoff --only bench`, dfe_tile |
-| Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` |
-| `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps |
-| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-recover-1 |
-| Tile setup and hold, routed, SS and FF | met | setup +4.6 ps (SS), hold +2.1 ps (FF); +10.5 ps setup before recovery | tile-recover-1 |
-| Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 |
-| Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 |
-| Tile Vt mix, routed | SLVT at most 35%, RVT at least 30% | before recovery LVT 14.7%, RVT 68.1%, SLVT 17.2%; after LVT 8.4%, RVT 86.4%, SLVT 5.2% | tile-recover-1 |
-| Tile TT leakage | before and after recovery | 38.5 uW before, 15.8 uW after | tile-recover-1 |
-| Tile static IR drop | 1% of the 3% | 0.28% | tile-route-1 |
-| Top outline | square within 10% | 347.058 x 364.770 um, 5.1% off square | top-route-2 |
-| Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 |
-| Top setup at placement, SS, 5% OCV | WNS about -60 ps or better | -22.9 ps (loop cycle 1) | top-route-2 |
-| Loop cycles 1 and 2 at placement | met | -22.9 ps (327 um), +166.6 ps (473 um); closed by the repair after the tree | top-route-2 |
-| Loop cycle 3 (inside the tile) | met | routed tile setup +4.6 ps | tile-recover-1 |
-| Top global-route overflow | 0 | 0 at placement and 0 after the tree (331 and 2,786 on the first floorplan) | top-route-2, top-route-1 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | tree estimate: flops 459 to 527 ps at SS before derate (68 ps), 241 to 284 ps at FF; flat figure needs the routed top | top-route-2 |
-| Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers (3,874 in top-route-1) | top-route-2 |
-| Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI; the top's tree database passes too (25,516 timed endpoints) | `signoff run --early`, top-route-1 |
-| Top setup and hold in every mode, routed | met | not routed yet; at global route after its repair setup -23.8 ps (TNS -93 ps), hold +9.8 ps (SS/FF, 5% OCV, estimate) | top-route-2 |
-| Top static IR drop | 2% of the 3% | not run | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Throughput | 64 symbols a cycle, no stall | 64 | top bench, `workload` | ba3d2b7 |
+| Input-to-decision latency | at most 9 cycles | 6 | top bench, `workload` | ba3d2b7 |
+| Bit-exact against the reference model | every output bit, every cycle | 12 of 12 top runs pass | `signoff --only bench`, dfe_top | ba3d2b7 |
+| Tile bench | every tile output, every cycle | 5 of 5 runs pass | `signoff --only bench`, dfe_tile | ba3d2b7 |
+| Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20, and both survivors proved equivalent by k-induction | `signoff --only mutants`, `make mutant-proof` | ba3d2b7 |
+| Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` | ba3d2b7 |
+| `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps | 287d7fa |
+| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile-recover-1 | c49dc5f |
+| Tile setup and hold, routed, SS and FF | met | setup +4.6 ps (SS), hold +2.1 ps (FF); +10.5 ps setup before recovery | tile-recover-1 | c49dc5f |
+| Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 | aeca662 |
+| Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 | aeca662 |
+| Tile Vt mix, routed | SLVT at most 35%, RVT at least 30% | before recovery LVT 14.7%, RVT 68.1%, SLVT 17.2%; after LVT 8.4%, RVT 86.4%, SLVT 5.2% | tile-recover-1 | c49dc5f |
+| Tile TT leakage | before and after recovery | 38.5 uW before, 15.8 uW after | tile-recover-1 | c49dc5f |
+| Tile static IR drop | 1% of the 3% | 0.28% | tile-route-1 | aeca662 |
+| Top outline | square within 10% | 347.058 x 364.770 um, 5.1% off square | top-route-2 | d330af6 |
+| Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
+| Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
+| Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
+| Top detailed route | no violation, signals on M2 to M7 | 3,638 violations after eight iterations, all at the tiles' pin rows; no wire on M8 | top-route-3 | ab523fb |
+| Top setup and hold, routed, SS and FF | met | after the Vt-swap ECO setup -114.0 ps (loop cycle 2, into the south-west tile) and hold -19.0 ps (FF), flow SDC, with the route's violations in the extracted wires (estimate) | top-route-3 | 5c6d496 |
+| Loop cycles 1 to 3 | met | cycle 2 -114.0 ps on the routed trial; cycle 3 inside the tile +4.6 ps (tile-recover-1); register count not run on the routed top | top-route-3, tile-recover-1 | 5c6d496 |
+| Clock insertion and skew, flat | 600 ps, 100 ps | not measured: 242 clock-trunk drivers are only partly annotated, since the trunk's nets share their buffers' names; tree estimate 459 to 527 ps at SS (top-route-2) | top-route-3 | a4c0973 |
+| Port timing against the neighbours' 600 ps | met | estimate on the clock-tree database without top wires: samples setup +102.4 ps; decisions hold -257.8 ps (SS) and -162.7 ps (FF); routed figure not measured (same cause) | top-route-2 database | a4c0973 |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after the ECO, without recovery: LVT 18.4%, RVT 52.1%, SLVT 29.5%; 217.1 uW in the top's cells (TT) | top-route-3 | 5c6d496 |
+| Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
+| Top static IR drop | 2% of the 3% | not run | | |
 
 ## Tools
 
@@ -92,10 +95,12 @@ result.
 | `make tile-final`, `make tile-views` | `dfe_tile` GDS and its LEF and Liberty views at SS, TT and FF |
 | `make top-place`, `make top-grt` | `dfe_top` placed with the routed tile's views, and its global route |
 | `make top-cts`, `make top-route` | `dfe_top` clock tree and routing |
-| `make top-recover`, `make top-final`, `make top-views` | `dfe_top` Vt recovery, GDS, LEF and Liberty at SS and FF (not run yet) |
+| `make top-eco`, `make top-recover` | `dfe_top` Vt-swap ECO and Vt recovery on the routed database |
+| `make top-final`, `make top-views` | `dfe_top` GDS, LEF and Liberty at SS and FF |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at SS and FF, SDC and Vt report of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, `signoff run` on each, the project checks and the hand-off views |
-| `make checks` | scan shift simulation, four-state simulation, loop register count and Vt mix |
+| `make checks` | scan shift simulation, four-state simulation, loop register count, Vt mix, flat timing with the port check, channels, IR sum and the mutant proofs |
+| `make mutant-proof` | k-induction proofs of the two surviving control mutants, about 7 minutes |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 ## Documents
