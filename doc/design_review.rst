@@ -300,7 +300,10 @@ passing).
        by 521 units after the tree. M7 now keeps no reserve, and the route
        after the tree has no overflow.
      - Global route after the tree; detailed route of the top.
-     - global route clean (top-route-2); detailed route not finished
+     - global route clean (top-route-2); the detailed route confirms the
+       fault: 91% of its 3,638 violations lie within 1 um of an M7 strap
+       at a pin row (top-route-3). The straps are now cut 1 um clear of
+       every pin row; the next top run checks it
    * - R4-6
      - low
      - The tile pins sit on M6, a horizontal layer, along a horizontal edge.
@@ -310,5 +313,7 @@ passing).
      - open: the fault holds. After five iterations of the top's detailed
        route, 3,893 of its 3,931 violations lie at the tiles' pin edges
        (M6 shapes that are not rectangles, M7 and M6 shorts and spacing, V6
-       cuts), in every column (top-route-3). The fix changes the tile's
-       pins and is reviewed before its run.
+       cuts), in every column (top-route-3), and nearly all of them where
+       an M7 strap crosses the row (R4-5). The straps are cut clear of the
+       rows; if violations remain at the rows, the tile's pins change,
+       which is reviewed before its run.

@@ -161,7 +161,8 @@ M1     0.018       0.54        both   rails on the cell rows
 M2     0.018       0.54        both   rails on the cell rows
 M5     0.120       5.4         both   straps, joined to M2 and M6
 M6     0.288       5.4         both   straps, which are the tile's supply pins
-M7     0.544       10.8        top    straps, joined to the tiles' M6 pins
+M7     0.544       10.8        top    straps, joined to the tiles' M6 pins, cut 1 um
+                                          clear of each tile's signal pin row
 M8     1.600       21.6        top    horizontal straps
 M9     1.600       21.6        top    vertical straps, the top's supply pins
 =====  ==========  ==========  =====  ==================================================

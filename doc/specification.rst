@@ -529,7 +529,10 @@ hold margin of the decision outputs, which are padded at the FF corner.
 
 The tile uses the kit's grid pattern (M1 and M2 rails, M5 and M6 straps). The
 top adds M7, M8 and M9 straps, joins the tile pins from M7 and feeds the grid
-from bump sites on M9. The SRAMs' M4 supply pins are crossed by M5 straps.
+from bump sites on M9. Each M7 strap stops 1 um short of a tile's pin row on
+either side, because the top reaches the tile's signal pins from M7 and a
+strap over the row would cover about three pins. Each strap piece keeps its
+cuts to M6 or M8. The SRAMs' M4 supply pins are crossed by M5 straps.
 Static IR drop is shared out as 1% for the tile and 2% for the top, so that
 their sum stays within the 3% limit per rail. Each SRAM is counted at 3 mW.
 

@@ -34,7 +34,7 @@ foreach corner {slow fast} {
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 
 proc worst_slack {side corner} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner]
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
   if {![llength $paths]} {
     return 1e9
   }
@@ -47,14 +47,20 @@ proc report_window {title} {
 }
 
 report_window "Before recovery"
-
-# A routed database can come in below the margin. Swaps are then held to
-# the slack it came in with, so recovery never makes setup worse.
 set start_slack [worst_slack max slow]
-if {$start_slack < $setup_margin} {
-  set setup_margin [expr {floor($start_slack * 100.0) / 100.0}]
-  puts "recover: setup comes in at $start_slack ps, so swaps are held to $setup_margin ps"
+
+# Paths that come in below the margin keep the Vt of their cells, and the
+# swaps are taken back only from paths that fall below it
+set frozen [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                -endpoint_path_count 5 -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    dict set frozen [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
 }
+puts "recover: [dict size $frozen] cells on paths below $setup_margin ps keep their Vt"
 
 # ----------------------------------------------------------------------------
 # Candidates
@@ -80,6 +86,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$clock || ![llength $outputs]} continue
+  if {[dict exists $frozen [$inst getName]]} continue
   lappend candidates [list [$inst getName] $name $outputs]
 }
 puts "[llength $candidates] LVT and SLVT logic cells are candidates"
@@ -147,7 +154,7 @@ foreach step $::env(RECOVER_STEPS) {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[$pin is_top_level_port]} continue
-        set inst_name [get_full_name [$pin instance]]
+        set inst_name [[sta::sta_to_db_inst [$pin instance]] getName]
         if {![dict exists $swapped $inst_name]} continue
         set history [dict get $swapped $inst_name]
         if {[llength $history] == 1} {
@@ -163,7 +170,8 @@ foreach step $::env(RECOVER_STEPS) {
     }
     incr taken_back $undone
     if {!$undone} {
-      error "recover: [llength $failing] setup paths below $setup_margin ps with no swap on them"
+      puts "recover: [llength $failing] setup paths below $setup_margin ps carry no swap"
+      break
     }
   }
   puts [format "recover: step %s ps swapped %d cells, took back %d, %d cells swapped in all" \
@@ -172,6 +180,13 @@ foreach step $::env(RECOVER_STEPS) {
 }
 
 report_window "After recovery"
+
+# The stage fails rather than write a database that misses setup by more
+# than it came in with
+set end_slack [worst_slack max slow]
+if {$end_slack < min($start_slack, $setup_margin) - 0.01} {
+  error "recover: setup fell from $start_slack to $end_slack ps"
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 

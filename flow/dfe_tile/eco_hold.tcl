@@ -35,7 +35,7 @@ set hold_margin  $::env(TILE_ECO_HOLD_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 
 proc worst_slack {side corner args} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner {*}$args]
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
   if {![llength $paths]} {
     return 1e9
   }

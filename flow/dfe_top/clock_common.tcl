@@ -14,7 +14,9 @@ proc clock_buffer {name master net loads x y} {
   }
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A net that shares its driver's name makes the SPEF's node names read as
+  # that instance's pins, and OpenSTA drops them (STA-1652)
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

@@ -188,7 +188,7 @@ foreach iterm $register_pins {
     foreach pin {ENA SE CLK} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set output [odb::dbNet_create $block clock_gate_copy_$clones]
+    set output [odb::dbNet_create $block clock_gate_copy_${clones}_clock]
     $output setSigType CLOCK
     [$clone findITerm GCLK] connect $output
     foreach load $loads {

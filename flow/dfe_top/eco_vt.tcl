@@ -36,7 +36,7 @@ set setup_margin [expr {double($::env(ECO_SETUP_MARGIN))}]
 set hold_margin  [expr {double($::env(ECO_HOLD_MARGIN))}]
 
 proc worst_slack {side corner args} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner {*}$args]
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack {*}$args]
   if {![llength $paths]} {
     return 1e9
   }
