@@ -201,6 +201,31 @@ The extracted SPEF names the internal nodes of some clock-trunk nets
 names, and OpenSTA drops those nodes with STA-1652. The trunk's nets and
 buffers must get different names before the next run's figures are read.
 
+The final stage then wrote the GDS of this database with the tile's GDS
+merged in (175 MB), and every routed via of the DEF is in it::
+
+    PASS gds_vias: 896293 routed vias of 6 kinds in the GDS
+
+Its report times the top with the tile's Liberty view and reads setup WNS
+-114.01 ps and TNS -2,824.16 ps at SS, the same worst path as the ECO.
+The flow's own drop analysis in that report, which takes its power from
+the flow's default activity at SS (91.8 mW in the top's cells) and holds
+the M9 straps at the supply, reads::
+
+    Net              : VDD
+    Worstcase IR drop: 9.12e-02 V
+    Percentage drop  : 14.48 %
+    Net              : VSS
+    Worstcase IR drop: 2.55e-02 V
+    Percentage drop  : 4.05 %
+
+The drop lies in the east half of the spine (``runs/pictures/dfe_top_ir_trial.png``),
+where the LMS engine and the delay search sit, against a share of 2% for
+the top. The average drop is 2.7 mV on VDD. Sign-off computes the drop with
+the workload's power, so this figure is an estimate, but it is far from
+the limit, and VDD reads three times VSS, which points at the spine's VDD
+straps. It was found at the end of the day and is open.
+
 5. Open
 =======
 
@@ -215,3 +240,9 @@ buffers must get different names before the next run's figures are read.
   repair inserted no buffer on paths to output ports, and the detailed
   route of the unchanged database then took 26 minutes at 2 threads. The
   script was not kept.
+- The supply in the spine: the flow's own analysis reads 14.5% of drop on
+  VDD and 4.1% on VSS there (section 4). The M7 straps over the spine and
+  the spine's VDD connections must be read from the grid before the next
+  run.
+- The recovery stage on the top (section 4) and the neighbours' clock at
+  the decision outputs, whose hold the tree stage does not pad yet.

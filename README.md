@@ -63,7 +63,7 @@ estimates.
 | Port timing against the neighbours' 600 ps | met | estimate on the clock-tree database without top wires: samples setup +102.4 ps; decisions hold -257.8 ps (SS) and -162.7 ps (FF); routed figure not measured (same cause) | top-route-2 database | a4c0973 |
 | Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after the ECO, without recovery: LVT 18.4%, RVT 52.1%, SLVT 29.5%; 217.1 uW in the top's cells (TT) | top-route-3 | 5c6d496 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
-| Top static IR drop | 2% of the 3% | not run | | |
+| Top static IR drop | 2% of the 3% | not run by sign-off; the flow's own analysis of the routed trial, default activity at SS: VDD 14.5%, VSS 4.1%, in the east half of the spine | top-route-3 | 5c6d496 |
 
 ## Tools
 
