@@ -48,10 +48,24 @@ Floorplan, macros, regions, grid       4        2 min 51 s
 Placement                              4        22 min 46 s
 Clock tree and repair                  4        21 min 46 s
 Global route and repair                4        38 min 15 s
-Detailed route, 7 iterations           14       see below
+Detailed route, eight iterations       14       2 h 16 min
+Fill                                   8        0 min 30 s
+Vt-swap ECO                            8        about 8 min
+Final report                           8        10 min 38 s
+GDS, via count and picture             8        about 2 min
 =====================================  =======  ==========
+
+The ECO's log gives no time of its own; it is read from the log's start
+and the database's file time. The recovery stage was stopped in both of
+its trials (top-route-3), so its time is not known, and the top's views
+have not been written.
 
 3. Whole Run
 ============
 
-Not measured yet.
+Not measured. Added up from the table, the tile to its views takes about
+55 minutes and the top, with a detailed route of eight iterations, about
+4 hours 15 minutes, so the two levels take about 5 hours 10 minutes before
+the sign-off runs, against a target of about 5 hours for the whole. The
+top's detailed route is more than half of it, and its length follows from
+the violations at the tiles' pin rows, which it did not clear.
