@@ -14,21 +14,22 @@ onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 ## Status
 
 The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
-its leakage recovered by Vt swap, and it signs off on its own:
-`signoff run signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks
-(tile-recover-1). The top is placed, clocked and globally routed with no
-overflow (top-route-2). Its detailed route (top-route-3) keeps every signal
-on M7 and below, but after eight iterations it still holds 3,638
-violations, all at the tiles' pin rows, and 91% of them within 1 um of an
-M7 supply strap that crosses a pin row. The grid now cuts those straps
-clear of the pin rows (`flow/dfe_top/pdn_pin_bands.tcl`), which takes the
-top back to its floorplan; that run has not been made. The routed top of
-top-route-3 went through the Vt-swap ECO and the final stage to a GDS, as
-a trial of those stages. On its extracted wires, which still
-carry the pin-row violations, it misses setup by 114.0 ps and hold by
-19.0 ps, and the recovery stage made setup worse, so it was left out. The design as a whole is
-**not signed off**. Every check that a full run of the top would fail
-stands in `signoff/pending` with its figure.
+its leakage recovered by Vt swap, and it signs off on its own: `signoff run
+signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks (tile-recover-1).
+The top is placed, clocked and globally routed with no overflow
+(top-route-2). Its detailed route (top-route-3) keeps every signal on M7 and
+below, but after eight iterations it still holds 3,638 violations, all at
+the tiles' pin rows, and 91% of them within 1 um of an M7 supply strap that
+crosses a pin row. The grid now cuts those straps clear of the pin rows
+(`flow/dfe_top/pdn_pin_bands.tcl`), which takes the top back to its
+floorplan; that run has not been made. The routed top of top-route-3 went
+through the Vt-swap ECO and the final stage to a GDS, as a trial of those
+stages. On its extracted wires, which still carry the pin-row violations, it
+misses setup by 114.0 ps and hold by 19.0 ps, and the recovery stage made
+setup worse, so it was left out. The flow's own drop estimate on that
+database reads 14.5% on VDD in the spine, against the top's 2%, which is
+open. The design as a whole is **not signed off**. Every check that a full run of the top would fail stands in
+`signoff/pending` with its figure.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
