@@ -224,7 +224,11 @@ where the LMS engine and the delay search sit, against a share of 2% for
 the top. The average drop is 2.7 mV on VDD. Sign-off computes the drop with
 the workload's power, so this figure is an estimate, but it is far from
 the limit, and VDD reads three times VSS, which points at the spine's VDD
-straps. It was found at the end of the day and is open.
+straps. Yet 32 M7 straps of each net cross the whole spine, so the cause
+does not lie at M7. The grid stage's log names 48 V6 cuts of VDD that
+pdngen could not insert, all on one strap at x = 159.408 um over the
+tiles, which does not explain the spine either. The cause was not found,
+and the drop is open.
 
 5. Open
 =======
@@ -241,8 +245,7 @@ straps. It was found at the end of the day and is open.
   route of the unchanged database then took 26 minutes at 2 threads. The
   script was not kept.
 - The supply in the spine: the flow's own analysis reads 14.5% of drop on
-  VDD and 4.1% on VSS there (section 4). The M7 straps over the spine and
-  the spine's VDD connections must be read from the grid before the next
-  run.
+  VDD and 4.1% on VSS there (section 4). The spine's VDD connections
+  below M7 must be read from the grid before the next run.
 - The recovery stage on the top (section 4) and the neighbours' clock at
   the decision outputs, whose hold the tree stage does not pad yet.
