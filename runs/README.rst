@@ -143,6 +143,6 @@ Figures at placement use placement parasitics and an ideal clock.
      - see record
      - -19.0 (FF)
      - not run (global route of top-route-2)
-     - 3,638, all at the tiles' pin rows; no wire on M8
+     - 3,638, of which 3,626 at the tiles' pin rows; no wire on M8
      - 1,214,954 um of wire
      - ``top_route_3.rst``

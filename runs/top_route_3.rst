@@ -52,8 +52,8 @@ Iteration  Violations  Minutes
 
 The DRC report of iteration 5 was read by layer, type and place
 (``scripts/drc_picture.py``, picture ``runs/pictures/dfe_top_route_drc_iter5.png``).
-Of the 3,931 violations, 3,893 lie within 1.5 um of a tile's pin edge and
-38 in the spine, and none at the SRAMs or in the channels. Of the 693 that
+Of the 3,931 violations, 3,893 lie within 1.5 um of a tile's edge, nearly
+all of them on the pin edges, and 38 in the spine, and none at the SRAMs or in the channels. Of the 693 that
 name a supply net, 684 lie at the pin edges and 9 in the spine::
 
     by place:
@@ -70,16 +70,15 @@ name a supply net, 684 lie at the pin edges and 9 in the spine::
       V6   Lef58CutSpacingTable         174
 
 Every tile edge that holds pins has them, in all four columns, and the
-other edges have none. The tile's 362 pins are M6 stubs of 0.12 x 0.16 um,
-one every 0.192 um, which is three M7 tracks. The top reaches each from M7
-through a V6 cut. A V6 cut near the end of a stub puts its M6 enclosure
-partly outside the stub, which breaks the M6 rule that shapes be
-rectangles, and the neighbouring M7 wires and cuts then crowd each other
-over a row of pins that is 69 um long. This is the risk of review row
-R4-6. Whether the track phase caused it was read from the tile origins
-against the M7 tracks: each column sits at another phase (the good V6
-place is 8 to 28 nm from the pin centre), yet the counts per column are
-alike (835 to 1,104), so the phase is not the cause.
+other edges have almost none. The tile's 362 pins are M6 stubs of
+0.12 x 0.16 um, at least 0.192 um apart, which is three M7 tracks. The top
+reaches each from M7 through a V6 cut. A V6 cut near the end of a stub puts
+its M6 enclosure partly outside the stub, which breaks the M6 rule that
+shapes be rectangles, and the neighbouring M7 wires and cuts then crowd each
+other over a row of pins that is 69 um long. This is the risk of review row
+R4-6. The counts per column are alike (835 to 1,104). The pins sit on the
+tile's M5 tracks, so their phase to the top's M7 tracks changes along every
+row, and the phase was not pursued as a cause.
 
 The count fell by 3 to 5% an iteration after iteration 3, and each
 iteration took about 6 minutes. At that rate the remaining 57 iterations
@@ -106,8 +105,8 @@ took 2 hours 16 minutes (8,183 s) with a peak of 25.1 GB, and ended with
     Short                1      2      2      0    318      0    435    271    817
     Total wire length on LAYER M8 = 0 um.
 
-All 3,638 lie at the tiles' pin rows; the 38 in the spine of iteration 5
-were cleared. The picture of their places is
+Of the 3,638, 3,626 lie within 1.5 um of a pin row and the other 12 at a
+tile's side edge; the 38 in the spine of iteration 5 were cleared. The picture of their places is
 ``runs/pictures/dfe_top_route_drc.png``.
 
 The places of the violations were then compared with the M7 supply straps

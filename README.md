@@ -18,18 +18,18 @@ its leakage recovered by Vt swap, and it signs off on its own: `signoff run
 signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks (tile-recover-1).
 The top is placed, clocked and globally routed with no overflow
 (top-route-2). Its detailed route (top-route-3) keeps every signal on M7 and
-below, but after eight iterations it still holds 3,638 violations, all at
-the tiles' pin rows, and 91% of them within 1 um of an M7 supply strap that
-crosses a pin row. The grid now cuts those straps clear of the pin rows
-(`flow/dfe_top/pdn_pin_bands.tcl`), which takes the top back to its
+below, but after eight iterations it still holds 3,638 violations, nearly
+all at the tiles' pin rows, and 91% of them within 1 um of an M7 supply
+strap that crosses a pin row. The grid now cuts those straps clear of the
+pin rows (`flow/dfe_top/pdn_pin_bands.tcl`), which takes the top back to its
 floorplan; that run has not been made. The routed top of top-route-3 went
 through the Vt-swap ECO and the final stage to a GDS, as a trial of those
 stages. On its extracted wires, which still carry the pin-row violations, it
 misses setup by 114.0 ps and hold by 19.0 ps, and the recovery stage made
 setup worse, so it was left out. The flow's own drop estimate on that
 database reads 14.5% on VDD in the spine, against the top's 2%, which is
-open. The design as a whole is **not signed off**. Every check that a full run of the top would fail stands in
-`signoff/pending` with its figure.
+open. The design as a whole is **not signed off**. Every check that a full
+run of the top would fail stands in `signoff/pending` with its figure.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -57,7 +57,7 @@ estimates.
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
 | Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
-| Top detailed route | no violation, signals on M2 to M7 | 3,638 violations after eight iterations, all at the tiles' pin rows; no wire on M8 | top-route-3 | ab523fb |
+| Top detailed route | no violation, signals on M2 to M7 | 3,638 violations after eight iterations, 3,626 of them at the tiles' pin rows; no wire on M8 | top-route-3 | ab523fb |
 | Top setup and hold, routed, SS and FF | met | after the Vt-swap ECO setup -114.0 ps (loop cycle 2, into the south-west tile) and hold -19.0 ps (FF), flow SDC, with the route's violations in the extracted wires (estimate) | top-route-3 | 5c6d496 |
 | Loop cycles 1 to 3 | met | cycle 2 -114.0 ps on the routed trial; cycle 3 inside the tile +4.6 ps (tile-recover-1); register count not run on the routed top | top-route-3, tile-recover-1 | 5c6d496 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not measured: 242 clock-trunk drivers are only partly annotated, since the trunk's nets share their buffers' names; tree estimate 459 to 527 ps at SS (top-route-2) | top-route-3 | a4c0973 |
