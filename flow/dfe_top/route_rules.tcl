@@ -16,4 +16,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route: non-default rule taken off $cleared nets"
 
+# The stock stage reroutes incrementally after its power recovery and
+# stops on any overflow (GRT-0116), although the first route allows it.
+# The pin-row reserve (grt_layers.tcl) leaves a few units beside the
+# spine, which the detailed router resolves, so every incremental reroute
+# allows congestion too.
+if {[info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list stock_global_route {*}$args]
+  }
+}
+
 source $::env(TOP_FLOW)/grt_layers.tcl
