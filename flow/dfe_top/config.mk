@@ -147,6 +147,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 # The detailed route stops before it starts on a guide above M7
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/route_check.tcl
 
+# Ten detailed-route iterations. The later ones take about three minutes
+# and gained about ten violations each (top-route-4), so what is left goes
+# to the route repair (route_repair.tcl) instead of the stock 64.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

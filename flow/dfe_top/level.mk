@@ -14,6 +14,10 @@ FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 4
 TOP_ROUTE_CORES ?= 14
 
+# Route repair rounds and the detailed-route iterations of each
+TOP_REPAIR_ROUNDS     ?= 2
+TOP_REPAIR_ITERATIONS ?= 8
+
 # A relative BUILD counts from the repository root
 TOP_BUILD = $(if $(filter /%,$(BUILD)),$(BUILD),$(TOP_ROOT)/$(BUILD))/dfe_top
 
@@ -193,17 +197,32 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	echo "route $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/route.time
 	@touch $@
 
+# Reroute of the nets left in violations by the detailed route
+.PHONY: top-repair
+top-repair: $(TOP_STAMPS)/repair.done
+
+$(TOP_STAMPS)/repair.sha: $(TOP_STAMPS)/route.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_BUILD)/reports/5_route_drc.rpt $(TOP_FLOW)/route_repair.tcl,$(TOP_REPAIR_ROUNDS) $(TOP_REPAIR_ITERATIONS),$(call top_config_until,Final))
+
+$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/repair.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_FLOW)/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair \
+	  REPAIR_INPUT=5_3_fillcell REPAIR_REPORT=$(TOP_BUILD)/reports/5_route_drc.rpt \
+	  REPAIR_ROUNDS=$(TOP_REPAIR_ROUNDS) REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) && \
+	echo "repair $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/repair.time
+	@touch $@
+
 # Setup and hold ECO by Vt swap on the routed database
 .PHONY: top-eco
 top-eco: $(TOP_STAMPS)/eco.done
 
-$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_SDC) $(TOP_FLOW)/config.mk,)
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/repair.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_3_repair.odb $(TOP_FLOW)/eco_vt.tcl $(TOP_SDC) $(TOP_FLOW)/config.mk,)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	@start=$$($(TOP_CLOCK)); \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell ECO_SDC=$(TOP_FLOW)/flow.sdc && \
+	  ECO_INPUT=5_3_repair ECO_SDC=$(TOP_FLOW)/flow.sdc && \
 	echo "eco $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/eco.time
 	@touch $@
 
