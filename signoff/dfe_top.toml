@@ -72,3 +72,31 @@ name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register bank answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0 (Interface Specification, section 4)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers sit at word addresses, so address bits 1:0 are ignored, and no writable field reaches above bit 15 (Interface Specification, section 3)"
+
+# Crossings
+# Bit 0 of each even partial sum is tied low inside the tile, where it is
+# listed as a constant output, so the tile's Liberty views give it no clock
+# arc and the top reads it as an unclocked input of the accumulators.
+[[crossing]]
+scheme = "static"
+from = ["gen_tile[*].u_tile.lms_partial[0]", "gen_tile[*].u_tile.lms_partial[4]", "gen_tile[*].u_tile.lms_partial[8]",
+        "gen_tile[*].u_tile.lms_partial[12]", "gen_tile[*].u_tile.lms_partial[16]", "gen_tile[*].u_tile.lms_partial[20]",
+        "gen_tile[*].u_tile.lms_partial[24]", "gen_tile[*].u_tile.lms_partial[28]", "gen_tile[*].u_tile.lms_partial[32]",
+        "gen_tile[*].u_tile.lms_partial[36]", "gen_tile[*].u_tile.lms_partial[40]", "gen_tile[*].u_tile.lms_partial[44]",
+        "gen_tile[*].u_tile.lms_partial[48]"]
+reason = "tied low inside each tile (a constant output at the tile's level), so the bits never change"
