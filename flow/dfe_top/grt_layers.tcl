@@ -25,24 +25,3 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M8 0.25
 # route after the tree has no overflow.
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
-
-# Pin rows
-# A tile's pin row takes one M7 track in three for its own pin accesses,
-# which the router does not see, since the pins lie on M6. Nets that
-# crossed a pin row on their way to another row took part in 304 of the
-# 428 M7 shorts left after eight detailed-route iterations (top-route-4),
-# and those shorts sit on a pin's own track. Half of M7 is held back in a
-# band of 2 um on each side of every pin row, so that the router sends
-# most crossing nets through the channels. Beside the row-1 tiles, whose
-# pins face the spine, this leaves some overflow, which the incremental
-# reroutes allow (route_rules.tcl).
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "dfe_tile"} continue
-  set box  [$inst getBBox]
-  set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
-  set_global_routing_region_adjustment \
-    [list [expr {[$box xMin] / double($dbu)}] [expr {$edge / double($dbu) - 2.0}] \
-          [expr {[$box xMax] / double($dbu)}] [expr {$edge / double($dbu) + 2.0}]] \
-    -layer M7 -adjustment 0.5
-}

@@ -16,26 +16,4 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route: non-default rule taken off $cleared nets"
 
-# The stock stage reroutes incrementally after its power recovery and
-# stops on any overflow (GRT-0116), although its first route allows it.
-# The pin-row reserve (grt_layers.tcl) leaves a few units beside the
-# spine, which the detailed router resolves, so every incremental reroute
-# allows congestion too. repair_antennas clears the setting, after which
-# estimate_parasitics finds no routes (EST-0005), so it is set again.
-if {[info commands stock_global_route] eq ""} {
-  rename global_route stock_global_route
-  proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list stock_global_route {*}$args]
-  }
-  rename repair_antennas stock_repair_antennas
-  proc repair_antennas {args} {
-    set result [uplevel 1 [list stock_repair_antennas {*}$args]]
-    grt::set_allow_congestion 1
-    return $result
-  }
-}
-
 source $::env(TOP_FLOW)/grt_layers.tcl
