@@ -59,6 +59,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 
+# Register arrays become flops named by array word before synthesis
+# (synth_memory.tcl)
+export SYNTH_CANONICALIZE_TCL  = $(TOP_FLOW)/synth_memory.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -110,7 +110,7 @@ top-check-inputs:
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/synth.sha: top-check-inputs top-force
-	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_TILE_LIB_SLOW),$(TOP_DONT_USE) $(TOP_SYNTH_EXCLUDE) $(FLOW_HOME),$(call top_config_until,Floorplan); yosys -V; openroad -version)
+	$(call top_stamp,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_FLOW)/synth_memory.tcl,$(TOP_DONT_USE) $(TOP_SYNTH_EXCLUDE) $(FLOW_HOME),$(call top_config_until,Floorplan); yosys -V; openroad -version)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 	@start=$$($(TOP_CLOCK)); \
