@@ -1,0 +1,109 @@
+====================
+Top Route, Run 6
+====================
+
+This run took the clock-tree database of the revised grid (top-grid-1,
+commit 0eaa708) through global routing with a reserve of M7 at the tiles'
+pin rows, and then through the detailed route of the revised grid without
+it. It also ran the sign-off's netlist checks on the clock-tree netlist for
+the first time. Every figure rests on the tile's abstract and Liberty views
+and on the SRAMs' typical-only models, so all are estimates.
+
+1. Pin-Row Reserve with Congestion Allowed
+==========================================
+
+In top-route-4 the M7 shorts left at the pin rows sat on a pin's own track,
+where a net crossing the row met the pin's access. The pins lie on M6, so
+the global router does not count the one M7 track in three that each pin
+takes. Half of M7 was held back in a band of 2 um on each side of every pin
+row (commit dec4bb0). The stock stage's incremental reroutes, which stop on
+any overflow (GRT-0116), were made to allow it. The antenna repair clears
+that setting, after which the parasitics estimate found no routes
+(EST-0005), so the setting was set again after it (commit 89f9712).
+
+The global route kept 50 units of overflow (49 on M7, 1 on M6), all but one
+in gcells beside the row-1 pin row (y = 153.3 to 154.5 um), and 1,423,027
+um of wire against 1,371,445 um without the reserve. The nets that it sent
+round the bands were too slow. The repair on global-route parasitics found
+628 slew violations and 326 failing setup endpoints::
+
+    [INFO RSZ-0034] Found 628 slew violations.
+    [INFO RSZ-0038] Inserted 438 buffers in 462 nets.
+    Took 790 seconds: repair_design -verbose
+    [INFO RSZ-0094] Found 326 endpoints with setup violations.
+         0* |  ... | -337.651 |   -41572.0 | ... | gen_tile\[3\].u_tile/tap_decision[19]
+       270* |  ... | -152.883 |   -38967.8 | ... | gen_tile\[8\].u_tile/scan_in[0]
+
+The worst paths end at the tiles' tap-decision and scan inputs, whose own
+pin accesses lie in the bands. Without the reserve the same repair reached
+-1.2 ps (top-route-5). The run was stopped, and the reserve was taken out
+of the flow again (commit 7d29f94). A reserve that the router applies to
+every net at the pin rows cannot separate the crossing nets from the pins'
+own nets, so the pin rows need a change at the tile's pin pattern or a
+repair after the detailed route.
+
+2. Detailed Route of the Revised Grid
+=====================================
+
+The detailed route was started again on the global-route database of
+top-route-5 (no reserve, setup -33.77 ps and hold +0.52 ps after the
+repair), with 14 threads and ten iterations.
+
+3. Netlist Checks on the Clock-Tree Netlist
+===========================================
+
+The sign-off's netlist checks were run on the clock-tree database of this
+grid, with a copy of the top's configuration whose database entry named it
+(``--only equiv,rtl,structure,crossings``, 2 cores). The equivalence with
+the synthesized netlist passed (6 of 6 items, compared with ``scan_en`` at
+0). Structure and crossings failed at first on items that the
+configuration did not list::
+
+    fail constant_output: 2 constant outputs not listed: s_axi_bresp[0], s_axi_rresp[0]
+    fail unread_input: 20 unread inputs not listed: s_axi_araddr[0], s_axi_araddr[1], ...
+    fail unlisted/func: 1664 crossings with no [[crossing]] entry:
+         gen_tile[9].u_tile.lms_partial[36] (asynchronous) to ...tile_sum_q[7] (core)
+
+The responses are OKAY or SLVERR only, so bit 0 of each is always 0, and the
+register map ignores address bits 1:0 and has no writable field above bit
+15. The crossings come from bit 0 of each even partial sum, which the tile
+ties low and lists as a constant output, so its Liberty views give those
+pins no clock arc. The three items were listed in the configuration with
+these reasons (commit abaa735), and both checks then passed (structure 7 of
+7, crossings 3 of 3 with 1,664 static crossings).
+
+The check against the RTL failed::
+
+    fail registers: 27 of 3990 registers' next states differ from the RTL:
+         u_delay_search.u_correlator.accumulator_q[1][0], ...
+
+The synthesized netlist named the correlator's sixteen 14-bit accumulators
+as two registers of 112 bits (``accumulator_q[0][0]`` to
+``accumulator_q[1][111]``), so its names collided with the RTL's per-word
+names and the check paired the wrong bits (netlist word 8 with RTL word 1).
+The front end reads the five register arrays of the delay search as
+memories, and synthesis then merges their constant-address write ports
+(``memory_share``), widens their words by eight (``opt_mem_widen``) and maps
+each wide word to one register (``memory_map``). The tile has no such
+array.
+
+Before the fix was made, the correlator and the best-offset list were
+synthesized alone with the top's settings and proved equal to the RTL by
+Yosys's induction with the registers paired by hand (1,160 and 206 points,
+all proven), and the same run with the registers paired by name failed on
+``accumulator_q[1][0..13]`` as the check had. The difference is therefore
+one of names only. The synthesis hook ``synth_memory.tcl`` now maps the
+arrays to one register per word right after the front end (commit
+ed91f7a), which leaves 3,984 registers as before and names them
+``accumulator_q[0]`` to ``accumulator_q[15]``. On the top synthesized with
+it, the check against the RTL passed::
+
+    PASS  rtl          7 of 7 items passed, 1817 s
+        note: not a full proof: 88 of 16700 compare points rest on 20000 random cycles
+              (u_delay_search.u_correlator.quarter_count_q[0][0], ...)
+
+with equivalence and crossings passing as well. Structure on that
+synthesized netlist reports the scan ports and the tiles' supply pins, which
+the layout connects, and is judged only on the layout. The routes of
+sections 1 and 2 predate the fix, so the next full run of the top starts
+from synthesis.
