@@ -104,13 +104,15 @@ are given in the Interface Specification, section 1.
 3.2 Tile
 --------
 
-The tile has 362 signal pins at ``FFE_TAPS`` = 8, all on M6 on the edge that
+The tile has 362 signal pins at ``FFE_TAPS`` = 8, all on M5 on the edge that
 faces the spine (the south edge in the tile's own frame), so that the top
-joins them from M7 (Specification, section 7.2). They are ordered by lane
-from west to east, so each pin sits beside the lane logic behind it, and
-the clock, reset and scan enable sit near the middle of the edge. Each pin
-is an M6 stub 0.12 um long and 0.16 um wide, one every 0.192 um. The tile's
-ports are listed in the Interface Specification, section 2.
+joins them on M5 from outside the tile (Specification, section 7.2). They
+are ordered by lane from west to east, so each pin sits beside the lane
+logic behind it, and the clock, reset and scan enable sit near the middle of
+the edge. Each pin is an M5 stub 0.024 um wide and 0.2 um long at the die
+edge, on the tile's M5 tracks, one every 0.192 um. The tile's origin must
+lie on the 0.048 um M5 grid so that the pins meet the top's M5 tracks. The
+tile's ports are listed in the Interface Specification, section 2.
 
 4. Layers and Blockages
 =======================
@@ -127,8 +129,8 @@ M1     supply rails, cell pins                         supply rails, cell pins
 M2     supply rails, signals                           supply rails, signals
 M3     signals                                         signals
 M4     signals, clocks, west and east pins             signals, clocks
-M5     supply straps, signals, clocks, south pins      supply straps, signals, clocks
-M6     supply straps, signals, clocks                  supply straps (supply pins), signals, clocks, pins
+M5     supply straps, signals, clocks, south pins      supply straps, signals, clocks, signal pins
+M6     supply straps, signals, clocks                  supply straps (supply pins), signals, clocks
 M7     supply straps, signals, clocks, the only        not used
        signal layer over the tiles
 M8     supply straps only                              not used
@@ -161,8 +163,7 @@ M1     0.018       0.54        both   rails on the cell rows
 M2     0.018       0.54        both   rails on the cell rows
 M5     0.120       5.4         both   straps, joined to M2 and M6
 M6     0.288       5.4         both   straps, which are the tile's supply pins
-M7     0.544       10.8        top    straps, joined to the tiles' M6 pins, cut 1 um
-                                          clear of each tile's signal pin row
+M7     0.544       10.8        top    straps, joined to the tiles' M6 pins
 M8     1.600       5.4         top    horizontal straps
 M9     1.600       10.8        top    vertical straps, the top's supply pins
 =====  ==========  ==========  =====  ==================================================

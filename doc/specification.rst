@@ -417,12 +417,16 @@ Samples enter on the west edge level with the spine, decisions leave on the
 east edge, and AXI4-Lite, clocks, resets and scan ports are on the south edge.
 The die is 347.058 x 364.770 um, 5.1% from square.
 
-Each tile row is lowered by up to two M6 pitches (0.128 um) from the figures
-in the table, so that the global router's gcell (0.57 um) that holds the
-row's pins reaches at least 30% past the tiles' pin edge. A gcell wholly
+Each tile row is lowered in steps of the M6 pitch (0.064 um) from the
+figures in the table, so that the global router's gcell (0.57 um) that holds
+the row's pins reaches at least 30% past the tiles' pin edge. A gcell wholly
 inside a tile counts as closed to the router, and the nets into pins in such
-a gcell overflowed there. The spine is then 63.904 um, and the row channels
-are 11.930 um and 11.994 um.
+a gcell overflowed there. With the tiles' pins on M6 the rows moved by up to
+two pitches, which left a spine of 63.904 um and row channels of 11.930 um
+and 11.994 um (top-route-2). The tiles' pins are on M5 tracks, so every tile
+column starts on the 0.048 um M5 grid and the column pitch is 81.696 um,
+which leaves column channels of 11.982 um. The floorplan stage prints the
+rows' steps and every channel and stops on a channel wider than 12 um.
 
 Every long east-west net of the top runs in the spine. Over the tiles the top
 has only M7, which is vertical, and a plain channel of 12 um has about 520
@@ -474,13 +478,17 @@ uncertainty, so the longest sample path needs about a quarter of it.
 
 The tile outline is square within 10% and is sized for 58% utilization of its
 synthesized cells with scan flops. Its pins are on the edge that faces the
-spine, in lane order from west to east, on M6 for the top to join from M7.
+spine, in lane order from west to east, on M5 for the top to join on M5
+from outside the tile. Pins on M6, joined from M7, left no legal M7 track
+across a pin row, since each pin's M7 line end keeps both neighbouring
+tracks out and a pin took every third track, so the top's nets from the
+outer tile rows could not cross the inner rows (top-route-4, top-route-6).
 Tiles route on M1 to M6.
 
 At ``FFE_TAPS`` = 8 the synthesized tile has 19,643 cells (18,233 without
 buffers) and 1,289 flops. With every flop counted as a scan flop its cell
 area is 2,506.9 um2, so 58% utilization needs 4,322 um2, a square of
-65.74 um. The 362 signal pins need one M6 place every 0.192 um, which sets
+65.74 um. The 362 signal pins need one M5 place every 0.192 um, which sets
 the pin edge at 69.70 um, so the core is 67.554 x 63.990 um and, with a
 1.08 um margin, the die is 69.714 x 66.150 um (4,611.6 um2), 5.4% from
 square. Placed utilization is 57.1%. The outline is fixed at RTL freeze.
@@ -534,11 +542,9 @@ scaled edge needs.
 ---------
 
 The tile uses the kit's grid pattern (M1 and M2 rails, M5 and M6 straps). The
-top adds M7, M8 and M9 straps, joins the tile pins from M7 and feeds the grid
-from bump sites on M9. Each M7 strap stops 1 um short of a tile's pin row on
-either side, because the top reaches the tile's signal pins from M7 and a
-strap over the row would cover about three pins. Each strap piece keeps its
-cuts to M6 or M8. The spine gets twice the M5 and M7 straps of the rest
+top adds M7, M8 and M9 straps, joins the tiles' M6 supply pins from M7 and
+feeds the grid from bump sites on M9. The tiles' signal pins are on M5, so
+the M7 straps run across the tiles' pin rows. The spine gets twice the M5 and M7 straps of the rest
 of the core, since its cells draw the most current. M8 and M9 take no
 signal, so they are packed at 5.4 um and 10.8 um. The SRAMs' M4 supply pins
 are crossed by M5 straps.

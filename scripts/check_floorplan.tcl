@@ -96,7 +96,8 @@ proc check {} {
   set odb_file    [setting CHECK_ODB ""]
   set config_file [setting CHECK_CONFIG ""]
   set chains      [setting CHECK_CHAINS 4]
-  set pin_layer   [setting CHECK_PIN_LAYER M6]
+  set pin_layer   [setting CHECK_PIN_LAYER M5]
+  set supply_layer [setting CHECK_SUPPLY_LAYER M6]
   set top_layer   [setting CHECK_TOP_LAYER M6]
   foreach file [list $odb_file $config_file] {
     if {$file eq "" || ![file readable $file]} {
@@ -219,7 +220,7 @@ proc check {} {
   result [expr {$signal_pins > 0 && ![llength $wrong]}] pin_sides \
     "$signal_pins signal pins, [llength $wrong] off the south edge or $pin_layer: [lrange $wrong 0 4]"
   set supply_layers [lsort -unique $supply_layers]
-  result [expr {$supply_layers eq $pin_layer}] supply_pins "supply pins on [join $supply_layers {, }]"
+  result [expr {$supply_layers eq $supply_layer}] supply_pins "supply pins on [join $supply_layers {, }]"
 
   # ==========================================================================
   # Scan chains

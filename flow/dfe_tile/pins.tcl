@@ -109,28 +109,25 @@ set ordered [lsort -dictionary -index 2 $ordered]
 set ordered [lsort -integer -index 1 $ordered]
 set ordered [lsort -real -index 0 $ordered]
 
-# Pins are M6 stubs in the routing direction, 0.16 um wide (the next width
-# that M6 allows after the minimum), so that a V5 cut from the tile's M5 fits
-# inside the die. A minimum-width stub on the lowest track left the router no
-# path to some pins (DRT-0255). Each stub is 0.12 um long, so that it holds a
-# V5 cut on one of the tile's M5 tracks and a V6 cut on one of the top's M7
-# tracks wherever the tile sits. One pin every TILE_PIN_PITCH (0.192 um, four
-# M5 tracks) keeps the 72 nm spacing of wide M6.
+# Pins are M5 stubs at the die edge, on the tile's M5 tracks, reached by
+# the top on M5 from outside the tile. With M6 stubs reached through V6 from
+# M7, every pin's M7 line end kept the neighbouring M7 tracks out (end-of-line
+# keepout 0.03225 um against 0.032 um spacing), so with a pin every third M7
+# track no net of the top could cross a pin row on M7 (top-route-4 and
+# top-route-6). Each stub is 0.2 um long, inside the core margin, and one pin
+# every TILE_PIN_PITCH (0.192 um, four M5 tracks) keeps clear of M5's
+# end-of-line rules.
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set tech  [[ord::get_db] getTech]
 set m5_tracks  [lsort -integer [[$block findTrackGrid [$tech findLayer M5]] getGridX]]
-set m6_tracks  [[$block findTrackGrid [$tech findLayer M6]] getGridY]
-set pin_height [expr {round(0.16 * $dbu)}]
-set pin_length [expr {round(0.12 * $dbu)}]
-set pin_y      [expr {[$die yMin] + $pin_height / 2}]
-if {$pin_y ni $m6_tracks} {
-  error "pins: no M6 track at [expr {double($pin_y) / $dbu}] um for the pin centres"
-}
+set pin_width  [expr {round(0.024 * $dbu)}]
+set pin_length [expr {round(0.2 * $dbu)}]
+set pin_y      [expr {[$die yMin] + $pin_length / 2}]
 
 set candidates {}
 foreach x $m5_tracks {
-  if {$x - $pin_length / 2 >= [$die xMin] && $x + $pin_length / 2 <= [$die xMax]} {
+  if {$x - $pin_width / 2 >= [$die xMin] && $x + $pin_width / 2 <= [$die xMax]} {
     lappend candidates $x
   }
 }
@@ -149,9 +146,9 @@ if {$count > [llength $slots]} {
 set position 0
 foreach pin $ordered {
   set x [lindex $slots [expr {int(($position + 0.5) * [llength $slots] / $count)}]]
-  place_pin -pin_name [lindex $pin 4] -layer M6 \
+  place_pin -pin_name [lindex $pin 4] -layer M5 \
     -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -pin_size [list [expr {double($pin_length) / $dbu}] [expr {double($pin_height) / $dbu}]]
+    -pin_size [list [expr {double($pin_width) / $dbu}] [expr {double($pin_length) / $dbu}]]
   incr position
 }
 puts "Pins: $count pins on the south edge over [llength $slots] slots, $lanes lanes"

@@ -123,7 +123,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 # Floorplan: outline, pins, scan flops, macros, regions, power grid
 # ----------------------------------------------------------------------------
 
-TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,plan.tcl outline.tcl pins.tcl scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl pdn_pin_bands.tcl pdn_spine_straps.tcl pdn_finish.tcl) \
+TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,plan.tcl outline.tcl pins.tcl scan_swap.tcl macro_place.tcl regions.tcl pdn.tcl pdn_spine_straps.tcl pdn_finish.tcl) \
                         $(TOP_ROOT)/flow/common/scan.tcl
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done top-force

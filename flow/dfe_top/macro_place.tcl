@@ -113,7 +113,11 @@ foreach inst [$block getInsts] {
 set previous {}
 foreach x0 [lsort -real [dict keys $xs]] {
   if {$previous ne ""} {
-    puts [format "macro_place: north-south channel %.3f um" [expr {$x0 - $previous}]]
+    set gap [expr {$x0 - $previous}]
+    puts [format "macro_place: north-south channel %.3f um" $gap]
+    if {$gap > 12.0 + 1e-6} {
+      error "macro_place: channel of $gap um is wider than 12 um"
+    }
   }
   set previous [dict get $xs $x0]
 }

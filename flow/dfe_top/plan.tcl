@@ -78,9 +78,14 @@ proc plan_geometry {} {
   set spine_high [expr {$spine_low + $spine}]
   lappend row_y $spine_high [expr {$spine_high + $tile_height + $channel}]
 
+  # Tile pins lie on M5 tracks, so every column starts on the 0.048 um M5
+  # grid, and the column pitch is rounded down to it to keep the channels
+  # within their width
+  set m5_pitch 0.048
+  set column_pitch [expr {floor(($tile_width + $column) / $m5_pitch + 1e-9) * $m5_pitch}]
   set column_x {}
   for {set c 0} {$c < 4} {incr c} {
-    lappend column_x [expr {$left + $west + $c * ($tile_width + $column)}]
+    lappend column_x [expr {[plan_snap_up [expr {$left + $west}] $m5_pitch] + $c * $column_pitch}]
   }
   set array_west [lindex $column_x 0]
   set array_east [expr {[lindex $column_x 3] + $tile_width}]
