@@ -8,7 +8,8 @@ Oderzo-DFE Design Review Table
 The table holds the findings of the review of the plan made before design
 work (DR-1 to DR-7), of a second review of the plan (R2-1 to R2-5), of a
 review of the landed design (R3-1 to R3-6), of a review of the revised top
-floorplan (R4-1 to R4-6), and of
+floorplan (R4-1 to R4-6), of a review of the move of the tile's signal
+pins to M5 (R5-1 to R5-4), and of
 the flow's runs on the design (F-1 and F-2). Each
 finding that held for the plan is listed in the following table with its failing case, severity, the fix or the
 reason for none, and the test or run that covers it. The status column says
@@ -329,5 +330,54 @@ passing).
        rows, 451 remain after eight iterations (top-route-4), of which 124
        M7 shorts lie between two pin accesses of one tile. A reserve of M7
        at the rows in the global route does not reach these (top-route-5).
-       If they remain, the tile's pins change, which is reviewed before its
-       run.
+       With the revised grid, 419 remain after ten iterations, 423 of the
+       470 of iteration 5 at the pin rows (top-route-6). Each pin's M7
+       access ends over the pin, and its end-of-line keepout (0.03225 um)
+       reaches both neighbouring tracks (0.032 um spacing), so with a pin
+       every third track no net can cross a row on M7. The pins move to M5
+       at the die edge, reached from outside the tile (R5-1 to R5-4). In
+       the review's routing test of four tiles as rows 0 to 3 with 1,448
+       nets, 272 M7 wires crossed each inner pin row and the violations
+       went 82, 10, 6 and 0 over four passes, none on M7; the same test
+       with M6 pins left 1,707 after its first pass, 413 of them M7
+       shorts. Not yet run in the flow
+   * - R5-1
+     - medium
+     - With the pins on M5 every tile must start on the 0.048 um M5 grid.
+       At the column pitch of 81.714 um (1,702.375 M5 pitches) one of the
+       three column channels comes out at 12.030 um, over the 12 um limit,
+       however the columns are rounded, and the floorplan stage did not
+       check the north-south channels.
+     - The first column starts on the M5 grid and the pitch is rounded down
+       to 81.696 um, so every column channel is 11.982 um. The floorplan
+       stage stops on any channel over 12 um.
+     - Floorplan stage of the next top run; ``make channels``.
+     - not run yet
+   * - R5-2
+     - low
+     - The tile's floorplan check took one layer for the signal and the
+       supply pins, so with signal pins on M5 and supply pins on M6 one of
+       its two pin items fails.
+     - The check takes the supply layer apart (``CHECK_SUPPLY_LAYER``, M6),
+       and the signal layer defaults to M5.
+     - ``make tile-check`` in CI.
+     - not run yet
+   * - R5-3
+     - low
+     - The row steps and channel figures of the specification (section 7.1)
+       were those of the M6 pins; with a 0.2 um pin the rows move by 0, 0,
+       2 and 3 M6 pitches and the row channels become 12.000 um and
+       11.936 um.
+     - The specification gives the rule and names the run of each figure;
+       the next top run's floorplan stage gives the new figures.
+     - Floorplan stage of the next top run.
+     - not run yet
+   * - R5-4
+     - low
+     - The top's IR figure (1.46% on VDD) leaves out the tiles' own current,
+       about 46 mW a tile at SS with default activity, which the top's M7 to
+       M9 carry to the tiles. Nothing yet shows the top's 2% share met.
+     - The M7 straps run across the pin rows again, which can only lower
+       the drop; the sign-off's IR check on the routed top decides.
+     - ``signoff run signoff/dfe_top.toml`` (ir).
+     - not run yet
