@@ -47,7 +47,46 @@ repair after the detailed route.
 
 The detailed route was started again on the global-route database of
 top-route-5 (no reserve, setup -33.77 ps and hold +0.52 ps after the
-repair), with 14 threads and ten iterations.
+repair), with 14 threads and ten iterations (``DETAILED_ROUTE_END_ITERATION``
+now set in the flow). It took 2 h 52 min, with a peak of 27.1 GB, and ended
+with 1,229,693 um of wire and 941,549 vias, none on M8. Its iterations read
+as follows, beside those of top-route-4 (old grid, straps cut at the pin
+rows).
+
+=========  =======================  =======  =======================
+Iteration  Violations (this run)    Minutes  Violations (top-route-4)
+=========  =======================  =======  =======================
+0          41,573                   44.5     34,037
+1          12,378                   46.5     7,867
+2          11,138                   27.7     6,599
+3          1,420                    16.9     915
+4          556                      7.6      528
+5          470                      4.3      487
+6          446                      2.8      470
+7          438                      3.0      459
+8          430                      2.9      451
+9          425                      4.7      not run
+10         419                      6.7      not run
+=========  =======================  =======  =======================
+
+The revised grid costs the first iterations most, through M3 shorts and
+spacing beside the doubled via stacks of the spine's M5 straps (1,607 M3
+shorts and 1,817 M3 spacing violations after iteration 1), but those clear
+by iteration 5. Of the 470 violations of iteration 5, 423 lie at the tiles'
+pin rows (173 at row 1, 140 at row 2, 110 at row 0) and 395 are M7 shorts,
+as in top-route-4. The count then falls by 5 to 10 an iteration.
+
+Each pin's M7 access ends over the pin, and M7's end-of-line keepout
+reaches 0.03225 um to each side, against a spacing of 0.032 um, so it
+covers both neighbouring tracks. With a pin on every third track, a pin
+row leaves no legal M7 track for a net that crosses it, and such nets end
+as shorts on a pin's own track. Neither a reserve in the global route
+(section 1) nor more iterations can clear that. The route repair stage
+(``route_repair.tcl``) reroutes the nets of each violation on their old
+guides, so it cannot clear the rows either, and it was run here with no
+rounds. The pins
+move to M5 at the tile's edge, where the top reaches them from outside the
+tile and no pin access lies on M7 (design review, R5-1 to R5-4).
 
 3. Netlist Checks on the Clock-Tree Netlist
 ===========================================
