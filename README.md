@@ -15,24 +15,24 @@ onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 
 The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
 its leakage recovered by Vt swap, and it signs off on its own: `signoff run
-signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks (tile-recover-2).
-The top was built again from synthesis with the M7 supply straps cut clear
-of the tiles' pin rows (top-route-4). Its detailed route fell to 451
-violations after eight iterations, against 3,638 in top-route-3, and the
-rest are nearly all M7 shorts at the pin rows, where nets that cross a pin
-row meet the tiles' pin accesses. That route was stopped before its end, so
-no routed database of the current flow exists. A reserve of M7 at the pin
-rows in the global route left overflow there and is not in the flow
-(top-route-5). The grid was revised after the flow's drop
-analysis found the spine's lowest VDD rail without via stacks (14.5% on VDD
-in top-route-3); on the placed top the revised grid drops 1.46% on VDD and
-1.38% on VSS (top-grid-1, the flow's analysis). The revised grid's global
-route after the tree has no overflow, and its detailed route has not
-finished. The recovery stage's take-back, which had cost the routed
-trial 82 ps, is fixed (top-recover-1). The top has no sign-off run, no flat
-timing and no GDS of the current flow, so the design as a whole is **not
-signed off**. Every check that a full run of the top would fail stands in
-`signoff/pending` with its figure.
+signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks (tile-recover-2),
+with its signal pins on M6. The top's detailed route of the revised grid
+ended with 419 violations after ten iterations (top-route-6), nearly all M7
+shorts at the tiles' pin rows. Each pin's M7 access end keeps both
+neighbouring M7 tracks out, so with a pin on every third track no net of
+the top can cross a pin row, and neither a reserve in the global route
+(which cost up to 338 ps of setup) nor more iterations clears it. The
+tile's signal pins therefore move to M5 at its edge, where the top reaches
+them from outside the tile (design review, R5-1 to R5-4); the tile and the
+top are being rebuilt with them. The sign-off's netlist checks on the top's
+clock-tree netlist pass for equivalence, structure and crossings, and the
+check against the RTL passes once synthesis maps the delay search's
+register arrays one word at a time (top-route-6). The revised grid drops
+1.46% on VDD and 1.38% on VSS on the placed top (top-grid-1, the flow's
+analysis, without the tiles' current). The top has no route without
+violations, no sign-off run and no flat timing of the current flow, so the
+design as a whole is **not signed off**. Every check that a full run of the
+top would fail stands in `signoff/pending` with its figure.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -60,7 +60,7 @@ estimates.
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
 | Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
-| Top detailed route | no violation, signals on M2 to M7 | 451 violations after eight iterations, nearly all M7 shorts at the tiles' pin rows (3,638 in top-route-3, before the straps were cut there); stopped before its end | top-route-4 | 62cc550 |
+| Top detailed route | no violation, signals on M2 to M7 | 419 violations after ten iterations, nearly all M7 shorts at the tiles' pin rows, no signal wire on M8 (451 after eight with the old grid, top-route-4); the tile pins move to M5 | top-route-6 | 7d29f94 |
 | Top setup and hold, routed, SS and FF | met | no routed database of the current flow; after the global-route repair setup -19.3 ps and hold +10.0 ps (global-route parasitics, flow SDC, top-route-4); the routed trial of top-route-3 read setup -114.0 ps after its ECO | top-route-4 | 62cc550 |
 | Loop cycles 1 to 3 | met | cycle 2 -114.0 ps on the routed trial; cycle 3 inside the tile +4.6 ps (tile-recover-1); register count not run on the routed top | top-route-3, tile-recover-1 | 5c6d496 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not measured: 242 clock-trunk drivers are only partly annotated, since the trunk's nets share their buffers' names; tree estimate 459 to 527 ps at SS (top-route-2) | top-route-3 | a4c0973 |
