@@ -146,3 +146,31 @@ synthesized netlist reports the scan ports and the tiles' supply pins, which
 the layout connects, and is judged only on the layout. The routes of
 sections 1 and 2 predate the fix, so the next full run of the top starts
 from synthesis.
+
+4. Vt-Swap ECO and Recovery on the Routed Database
+==================================================
+
+The routed database (419 violations) went on through the flow's later
+stages with the route repair set to no rounds, so that the other checks can
+be read before the next full run. The ECO extracts the layout and times it
+at SS and FF with the flow SDC, which held the decision outputs 85.5 ps
+after the mean arrival of the port registers. Its log reads::
+
+    Before the ECO: setup at slow -116.43 ps, hold at fast -27.12 ps
+    After the ECO: setup at slow -90.57 ps, hold at fast -24.73 ps
+    eco: 884 cells swapped
+    After recovery: setup at slow -88.18 ps, hold at fast -24.73 ps
+    recover: 18089 cells swapped
+
+The worst setup paths end at the tiles' ``tap_decision`` pins (loop cycle
+2), -90.57 ps at tile 3 and -88.89 ps at tile 15, as on the routed trial of
+top-route-3 (-114.0 ps). The global-route estimate of the same database had
+read -33.77 ps (top-route-5), so the routed wires to the tap-decision pins
+cost about 55 ps more than the router's estimate, on nets whose pin rows
+hold the shorts above. The hold misses at FF are on scan inputs and
+capture registers of the delay search (-24.73 ps at
+``capture_error_q[42]/SI``) and on ``coef_threshold[12]`` (-11.36 ps). The
+recovery took the top's cells from LVT 18.0%, RVT 52.7%, SLVT 29.2% to LVT
+9.4%, RVT 79.5%, SLVT 11.1%, and their TT leakage from 219.6 to 99.6 uW
+(macros 257.8 uW), within the Vt-mix limits. The ECO took 8 min 2 s and the
+recovery 14 min 14 s with 8 threads.
