@@ -125,9 +125,12 @@ set pin_width  [expr {round(0.024 * $dbu)}]
 set pin_length [expr {round(0.2 * $dbu)}]
 set pin_y      [expr {[$die yMin] + $pin_length / 2}]
 
+# Slots keep 0.06 um from the die's sides. A pin on the corner track left
+# the tile's router no path to it (DRT-0255 on sample_in[0]).
+set side_clearance [expr {round(0.06 * $dbu)}]
 set candidates {}
 foreach x $m5_tracks {
-  if {$x - $pin_width / 2 >= [$die xMin] && $x + $pin_width / 2 <= [$die xMax]} {
+  if {$x - $side_clearance >= [$die xMin] && $x + $side_clearance <= [$die xMax]} {
     lappend candidates $x
   }
 }
