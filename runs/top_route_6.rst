@@ -164,7 +164,12 @@ after the mean arrival of the port registers. Its log reads::
 
 The worst setup paths end at the tiles' ``tap_decision`` pins (loop cycle
 2), -90.57 ps at tile 3 and -88.89 ps at tile 15, as on the routed trial of
-top-route-3 (-114.0 ps). The global-route estimate of the same database had
+top-route-3 (-114.0 ps). Tiles 3 and 15 lie in row 0. The final stage's
+picture of the worst path (``runs/pictures/dfe_top_route6_worst_path.png``)
+shows its net leaving the rotators in the middle of the spine, running west
+along the spine to the die's west band, down the band and east along the
+row channel to the row-0 tile's pins, instead of crossing the row-1 tile on
+M7, whose pin row no net can cross. The global-route estimate of the same database had
 read -33.77 ps (top-route-5), so the routed wires to the tap-decision pins
 cost about 55 ps more than the router's estimate, on nets whose pin rows
 hold the shorts above. The hold misses at FF are on scan inputs and
