@@ -179,3 +179,39 @@ recovery took the top's cells from LVT 18.0%, RVT 52.7%, SLVT 29.2% to LVT
 9.4%, RVT 79.5%, SLVT 11.1%, and their TT leakage from 219.6 to 99.6 uW
 (macros 257.8 uW), within the Vt-mix limits. The ECO took 8 min 2 s and the
 recovery 14 min 14 s with 8 threads.
+
+5. Sign-Off Checks on the Routed Top
+====================================
+
+The final stage wrote the GDS (183.5 MB, with the tile's layout merged),
+and the sign-off command ran on it for the first time, with a copy of the
+top's configuration that named this run's files (``--only`` all checks but
+the benches, mutants, the check against the RTL, DRC and LVS, 6 cores).
+Fourteen checks passed: size, placement, structure, crossings, equivalence,
+grid, parasitics, corners, power, macros, exceptions, constrained, sdc and
+the gate-level benches (24 of 24 items, on the synthesized and the final
+netlist). Three failed::
+
+    FAIL  slack        29 of 36 items passed
+        fail setup/func/SS: -0.088181 ns, u_decision_spine/rotate_select_2[12]$_DFF_P_/QN
+             to gen_tile[3].u_tile/tap_decision[8]; 39 of 12514 endpoints miss
+        fail hold/func/FF: -0.027478 ns, scan_in[68] to
+             u_delay_search/capture_error_q[42]$_DFF_P_/SI; 17 of 12514 endpoints miss
+    FAIL  electrical   1 of 13 items passed
+        fail slew/func/SS: 2371 pins over; worst u_coef_broadcast/_242_/Y 0.6037 ns (at most 0.32)
+        fail capacitance/func/SS: 9 pins over; worst
+             u_decision_spine/gen_rotator[2].u_tap_rotator/_5737_/Y 30.73 fF (at most 23.04)
+    FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/core: 0.086584 ns (at most 0.060235),
+             u_reset_tree/reset_south_n$_DFF_P_/CLK at 0.4279, mean 0.5145
+
+The setup miss is the loop path of section 4. The slew misses are counted
+at SS, where the recovery's RVT cells are slowest; the recovery and the ECO
+judge slack alone and do not hold the slew and capacitance limits, and the
+worst pins drive the coefficient nets, which the pin rows also detour. The
+port-skew miss is the south reset synchronizer, which takes ``rst_n`` and is
+therefore a port register, but which the tree does not balance with the
+other port registers. Each of these has its cause in the flow, and each is
+to be fixed before the next full run: the recovery and ECO must keep the
+electrical limits, and the reset synchronizer joins the port registers'
+balance.
