@@ -61,11 +61,12 @@ estimates.
 | Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
 | Top detailed route | no violation, signals on M2 to M7 | 419 violations after ten iterations, nearly all M7 shorts at the tiles' pin rows, no signal wire on M8 (451 after eight with the old grid, top-route-4); the tile pins move to M5 | top-route-6 | 7d29f94 |
-| Top setup and hold, routed, SS and FF | met | no routed database of the current flow; after the global-route repair setup -19.3 ps and hold +10.0 ps (global-route parasitics, flow SDC, top-route-4); the routed trial of top-route-3 read setup -114.0 ps after its ECO | top-route-4 | 62cc550 |
-| Loop cycles 1 to 3 | met | cycle 2 -114.0 ps on the routed trial; cycle 3 inside the tile +4.6 ps (tile-recover-1); register count not run on the routed top | top-route-3, tile-recover-1 | 5c6d496 |
+| Top setup and hold, routed, SS and FF | met | setup -88.2 ps at SS (39 endpoints, loop cycle 2 into the row-0 tiles, whose nets go round the uncrossable pin rows), hold -27.5 ps at FF (17 endpoints); sign-off's extracted figures on a route with 419 violations | top-route-6 | 7d29f94 |
+| Loop cycles 1 to 3 | met | cycle 2 -88.2 ps on the routed top (top-route-6); cycle 3 inside the tile +4.6 ps (tile-recover-1); register count not run on the routed top | top-route-6, tile-recover-1 | 7d29f94, 5c6d496 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not measured: 242 clock-trunk drivers are only partly annotated, since the trunk's nets share their buffers' names; tree estimate 459 to 527 ps at SS (top-route-2) | top-route-3 | a4c0973 |
 | Port timing against the neighbours' 600 ps | met | the flow pads the decision outputs to the neighbours' edge, 121.6 ps after the mean arrival at SS (top-route-4); estimate before that change on the clock-tree database without top wires: samples setup +102.4 ps, decisions hold -257.8 ps (SS) and -162.7 ps (FF); routed figure not measured | top-route-4, top-route-2 database | 62cc550, a4c0973 |
-| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | recovery trial on the routed database of top-route-3: LVT 9.3%, RVT 80.9%, SLVT 9.8%; 217.1 to 89.3 uW in the top's cells (TT); setup held at -107.8 ps | top-recover-1 | 62cc550 |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery on the routed top: LVT 9.4%, RVT 79.5%, SLVT 11.1%; 219.6 to 99.6 uW in the top's cells (TT), macros 257.8 uW; setup held (-90.6 to -88.2 ps) | top-route-6 | 7d29f94 |
+| Top sign-off checks on a routed top | SIGNOFF PASS | first run on the routed top (old synthesis, 419 routing violations): 14 checks pass (size, placement, structure, crossings, equivalence, grid, parasitics, corners, power, macros, exceptions, constrained, sdc, gate-level benches); slack, electrical (2,371 slew misses at SS) and clocks (port skew of the south reset synchronizer, 86.6 ps) fail; routing, IR, DRC and LVS not finished | top-route-6 | 7d29f94 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
 | Top static IR drop | 2% of the 3% | not run by sign-off; the flow's own analysis at SS with default activity and no tile current: on the placed top with the revised grid VDD 1.46%, VSS 1.38% (14.8% and 4.7% with the old grid) | top-grid-1 | 0eaa708 |
 
