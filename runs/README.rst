@@ -201,3 +201,14 @@ Figures at placement use placement parasitics and an ideal clock.
      - not reached
      - 1,371,445 um of global-route wire (grid alone)
      - ``top_route_5.rst``
+   * - top-route-6
+     - ``dfe_top``
+     - pin-row reserve with congestion allowed (stopped in repair); detailed
+       route of the revised grid, ECO, recovery, GDS and a sign-off run
+     - -88.2 (sign-off, extracted); -152.9 in the repair with the reserve
+     - see record
+     - -27.5 (FF)
+     - 0 without the reserve; 50 units with it
+     - 419 after ten iterations
+     - LVT 9.4%, RVT 79.5%, SLVT 11.1% after recovery
+     - ``top_route_6.rst``
