@@ -37,9 +37,10 @@ flow, which only needs the tile's views.
 2. Top
 ======
 
-The top's stages up to the detailed route ran in top-route-4, with the
-tile views of tile-recover-2; the detailed route's first eight iterations
-also come from top-route-4, and the stages after it from top-route-3.
+The top's stages up to global routing ran in top-route-4, with the tile
+views of tile-recover-2, and the detailed route and the stages after it in
+top-route-6, on the revised grid. The stage times of top-route-6 are the
+flow's own time files.
 
 =====================================  =======  ==========
 Stage                                  Threads  Wall time
@@ -49,23 +50,21 @@ Floorplan, macros, regions, grid       4        2 min 31 s
 Placement                              4        17 min 06 s
 Clock tree and repair                  4        20 min 54 s
 Global route and repair                14       30 min 10 s
-Detailed route, eight iterations       14       2 h 00 min
-Fill                                   8        0 min 30 s
-Vt-swap ECO                            8        about 8 min
-Vt recovery                            4        11 min
-Final report                           8        10 min 38 s
-GDS, via count and picture             8        about 2 min
+Detailed route, ten iterations         14       2 h 52 min
+Fill                                   14       about 1 min
+Vt-swap ECO                            8        8 min 02 s
+Vt recovery                            8        14 min 14 s
+Final report, GDS and picture          8        18 min 46 s
+Sign-off run without DRC and LVS       6        over 25 min
 =====================================  =======  ==========
 
-The detailed route's iterations took 36.5, 34.4, 20.6, 10.2, 5.7, 3.5,
-2.6 and 3.2 minutes (top-route-4). Its later iterations take about
-3 minutes each, so the stock limit of 64 iterations would add close to
-three hours wherever violations remain.
-
-The ECO's log gives no time of its own; it is read from the log's start
-and the database's file time, as is the recovery's, from its trial on the
-database of top-route-3 (top-recover-1). The top's views have not been
-written.
+The detailed route's iterations took 44.5, 46.5, 27.7, 16.9, 7.6, 4.3,
+2.8, 3.0, 2.9, 4.7 and 6.7 minutes (top-route-6), with pin access and track
+assignment 4.3 minutes before them. The revised grid's first iterations are
+slower than those of top-route-4 (36.5, 34.4, 20.6 and 10.2 minutes), and
+the machine ran other jobs beside it. The sign-off run of top-route-6 had
+not finished its routing, IR, levels and goals checks after 25 minutes,
+and left out DRC and LVS. The top's views have not been written.
 
 3. Whole Run
 ============
