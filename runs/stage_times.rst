@@ -70,10 +70,13 @@ and left out DRC and LVS. The top's views have not been written.
 ============
 
 Not measured. Added up from the table, the tile to its views takes about
-55 minutes and the top, with a detailed route of eight iterations, about
-3 hours 50 minutes with its recovery (top-recover-1), so the two levels
-take about 4 hours 45 minutes before
-the top's sign-off run, against a target of about 5 hours for the whole.
-The tile's sign-off run (25 minutes) goes beside the top's flow. The top's
-sign-off run has not been timed. The top's detailed route is more than half of it, and its length follows from
-the violations at the tiles' pin rows, which it did not clear.
+55 minutes and the top, with a detailed route of ten iterations, about
+4 hours 50 minutes to its GDS, so the two levels take about 5 hours 45
+minutes before the top's sign-off run, against a target of about 5 hours
+for the whole. The tile's sign-off run (25 minutes) goes beside the top's
+flow, and the top's own sign-off run takes over 25 minutes without DRC and
+LVS. The detailed route is over half of the top's time. Its first
+iterations spent most of it on violations that clear by iteration 5, and
+its last iterations on the pin rows, which it cannot clear; with the tile
+pins on M5 the route is expected to end sooner, which the next full run
+measures.
