@@ -205,13 +205,19 @@ netlist). Three failed::
         fail port_skew/func/SS/core: 0.086584 ns (at most 0.060235),
              u_reset_tree/reset_south_n$_DFF_P_/CLK at 0.4279, mean 0.5145
 
-The setup miss is the loop path of section 4. The slew misses are counted
-at SS, where the recovery's RVT cells are slowest; the recovery and the ECO
-judge slack alone and do not hold the slew and capacitance limits, and the
-worst pins drive the coefficient nets, which the pin rows also detour. The
+The setup miss is the loop path of section 4. The slew and capacitance
+limits were read again at SS with OpenSTA on the databases before and after
+the recovery, with the layout's parasitics and the functional SDC
+(``report_check_types -max_slew -max_capacitance -violators``). Before the
+recovery 1,700 pins were over the slew limit, led by the sample-input
+drivers (495.8 ps at ``u_sample_input/_0696_/Y``), and after it 2,371; the
+9 capacitance misses were there before it. So most slew misses come with the
+routed wires, which are longer than the global route's estimate where nets
+go round the pin rows, and the recovery, which judges slack alone, adds
+about 670. The
 port-skew miss is the south reset synchronizer, which takes ``rst_n`` and is
 therefore a port register, but which the tree does not balance with the
 other port registers. Each of these has its cause in the flow, and each is
-to be fixed before the next full run: the recovery and ECO must keep the
-electrical limits, and the reset synchronizer joins the port registers'
-balance.
+to be fixed in the next full run: the route without pin-row detours, a
+recovery and ECO that keep the electrical limits, and the reset
+synchronizer in the port registers' balance.
