@@ -221,3 +221,11 @@ other port registers. Each of these has its cause in the flow, and each is
 to be fixed in the next full run: the route without pin-row detours, a
 recovery and ECO that keep the electrical limits, and the reset
 synchronizer in the port registers' balance.
+
+The IR check passed (2 of 2 items): the static drop with the sign-off's
+power of the final netlist is 0.51% on VDD and 0.56% on VSS, against the
+top's share of 2%. The supplies are ideal over the 32 M9 pin shapes of each
+net, which are all of the top's M9 straps, so the figure leaves out the
+drop in the package and in bumps that feed only some of the straps; the
+configuration names no bump sites. The tile's own drop (0.28%, tile-route-1)
+adds to it.
