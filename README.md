@@ -68,7 +68,7 @@ estimates.
 | Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery on the routed top: LVT 9.4%, RVT 79.5%, SLVT 11.1%; 219.6 to 99.6 uW in the top's cells (TT), macros 257.8 uW; setup held (-90.6 to -88.2 ps) | top-route-6 | 7d29f94 |
 | Top sign-off checks on a routed top | SIGNOFF PASS | first run on the routed top (old synthesis, 419 routing violations): 14 checks pass (size, placement, structure, crossings, equivalence, grid, parasitics, corners, power, macros, exceptions, constrained, sdc, gate-level benches); slack, electrical (2,371 slew misses at SS) and clocks (port skew of the south reset synchronizer, 86.6 ps) fail; routing, IR, DRC and LVS not finished | top-route-6 | 7d29f94 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
-| Top static IR drop | 2% of the 3% | not run by sign-off; the flow's own analysis at SS with default activity and no tile current: on the placed top with the revised grid VDD 1.46%, VSS 1.38% (14.8% and 4.7% with the old grid) | top-grid-1 | 0eaa708 |
+| Top static IR drop | 2% of the 3% | sign-off on the routed top: VDD 0.51%, VSS 0.56%, every M9 strap an ideal source (no bump sites named); the flow's own analysis of the placed top read VDD 1.46%, VSS 1.38% without the tiles' current (top-grid-1) | top-route-6 | 7d29f94 |
 
 ## Tools
 
