@@ -361,7 +361,8 @@ passing).
      - The check takes the supply layer apart (``CHECK_SUPPLY_LAYER``, M6),
        and the signal layer defaults to M5.
      - ``make tile-check`` in CI.
-     - not run yet
+     - passes on the tile of tile-pins-1 (signal pins on M5, supply pins on
+       M6) and in CI, and fails when given M6 for the signal pins
    * - R5-3
      - low
      - The row steps and channel figures of the specification (section 7.1)
