@@ -45,3 +45,14 @@ The recovery took the tile from LVT 14.7%, RVT 68.1%, SLVT 17.2% to LVT
 8.6%, RVT 86.2%, SLVT 5.2%, and its TT leakage from 38.432 to 15.831 uW,
 as in tile-recover-2. The picture of the routed tile is
 ``runs/pictures/dfe_tile_route_m5_pins.png``.
+
+The sign-off run of the new tile, from the worktree of this run (where the
+lock check has no locked copy to compare and is not applicable), gives::
+
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels, faults
+    figures: synth_cells=19643 die_area_um2=4611.6 cell_area_um2=2557.4
+    wire_length_um=87640 power_mw=8.9105 setup_slack_ns=0.00532
+    hold_slack_ns=0.005872 timed_endpoints=6587
+
+The top is built again from synthesis with these views (top-route-7).
