@@ -13,26 +13,28 @@ onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 
 ## Status
 
-The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed,
-its leakage recovered by Vt swap, and it signs off on its own: `signoff run
-signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks (tile-recover-2),
-with its signal pins on M6. The top's detailed route of the revised grid
+The RTL is frozen at 2575b64 (`runs/rtl_freeze.rst`). The tile is routed
+with its signal pins on M5, its leakage recovered by Vt swap, and it signs
+off on its own: `signoff run signoff/dfe_tile.toml` gives SIGNOFF PASS with
+27 checks (tile-pins-1). The top's detailed route of the revised grid
 ended with 419 violations after ten iterations (top-route-6), nearly all M7
 shorts at the tiles' pin rows. Each pin's M7 access end keeps both
 neighbouring M7 tracks out, so with a pin on every third track no net of
 the top can cross a pin row, and neither a reserve in the global route
 (which cost up to 338 ps of setup) nor more iterations clears it. The
-tile's signal pins therefore move to M5 at its edge, where the top reaches
-them from outside the tile (design review, R5-1 to R5-4); the tile and the
-top are being rebuilt with them. The sign-off's netlist checks on the top's
-clock-tree netlist pass for equivalence, structure and crossings, and the
-check against the RTL passes once synthesis maps the delay search's
-register arrays one word at a time (top-route-6). The revised grid drops
-1.46% on VDD and 1.38% on VSS on the placed top (top-grid-1, the flow's
-analysis, without the tiles' current). The top has no route without
-violations, no sign-off run and no flat timing of the current flow, so the
-design as a whole is **not signed off**. Every check that a full run of the
-top would fail stands in `signoff/pending` with its figure.
+tile's signal pins therefore moved to M5 at its edge, where the top reaches
+them from outside the tile (design review, R5-1 to R5-4), and the top is
+being built again with the new tile (top-route-7, not finished). The first sign-off run on a routed top, that
+of top-route-6 with the M6 pins, passed 14 checks, among them equivalence,
+structure, crossings, the gate-level benches, power and IR (0.51% on VDD,
+0.56% on VSS), and failed slack (setup -88.2 ps on the loop path into the
+outer tiles, hold -27.5 ps at FF), electrical (2,371 slew misses at SS) and
+clocks (port skew of the south reset synchronizer). The check against the
+RTL passes once synthesis maps the delay search's register arrays one word
+at a time. The top has no route without violations, no sign-off run and no
+flat timing of the current flow, so the design as a whole is **not signed
+off**. Every check that a full run of the top would fail stands in
+`signoff/pending` with its figure.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -49,12 +51,12 @@ estimates.
 | Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20, and both survivors proved equivalent by k-induction | `signoff --only mutants`, `make mutant-proof` | ba3d2b7 |
 | Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` | ba3d2b7 |
 | `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps | 287d7fa |
-| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tile-recover-2 | a696a54 |
-| Tile setup and hold, routed, SS and FF | met | setup +5.2 ps (SS), hold +2.1 ps (FF); +10.5 ps setup before recovery | tile-recover-2 | a696a54 |
+| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 27 checks, signal pins on M5 | tile-pins-1 | 0cd9b2f |
+| Tile setup and hold, routed, SS and FF | met | setup +5.3 ps (SS), hold +5.9 ps (FF); +8.1 ps setup before recovery | tile-pins-1 | 0cd9b2f |
 | Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 | aeca662 |
 | Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 | aeca662 |
-| Tile Vt mix, routed | SLVT at most 35%, RVT at least 30% | before recovery LVT 14.7%, RVT 68.1%, SLVT 17.2%; after LVT 8.5%, RVT 86.3%, SLVT 5.2% | tile-recover-2 | 62cc550 |
-| Tile TT leakage | before and after recovery | 38.5 uW before, 15.8 uW after | tile-recover-2 | 62cc550 |
+| Tile Vt mix, routed | SLVT at most 35%, RVT at least 30% | before recovery LVT 14.7%, RVT 68.1%, SLVT 17.2%; after LVT 8.6%, RVT 86.2%, SLVT 5.2% | tile-pins-1 | 0cd9b2f |
+| Tile TT leakage | before and after recovery | 38.4 uW before, 15.8 uW after | tile-pins-1 | 0cd9b2f |
 | Tile static IR drop | 1% of the 3% | 0.28% | tile-route-1 | aeca662 |
 | Top outline | square within 10% | 347.058 x 364.770 um, 5.1% off square | top-route-2 | d330af6 |
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
