@@ -212,3 +212,13 @@ Figures at placement use placement parasitics and an ideal clock.
      - 419 after ten iterations
      - LVT 9.4%, RVT 79.5%, SLVT 11.1% after recovery
      - ``top_route_6.rst``
+   * - tile-pins-1
+     - ``dfe_tile``
+     - signal pins on M5, from synthesis to its views and sign-off
+     - +5.3
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 after five iterations; SIGNOFF PASS
+     - 69.714 x 66.150 um; LVT 8.6%, RVT 86.2%, SLVT 5.2%
+     - ``tile_pins_1.rst``
