@@ -352,7 +352,8 @@ passing).
        to 81.696 um, so every column channel is 11.982 um. The floorplan
        stage stops on any channel over 12 um.
      - Floorplan stage of the next top run; ``make channels``.
-     - not run yet
+     - floorplan stage run: three column channels of 11.982 um
+       (top-route-7); ``make channels`` not run yet
    * - R5-2
      - low
      - The tile's floorplan check took one layer for the signal and the
@@ -372,7 +373,9 @@ passing).
      - The specification gives the rule and names the run of each figure;
        the next top run's floorplan stage gives the new figures.
      - Floorplan stage of the next top run.
-     - not run yet
+     - floorplan stage run: rows moved by 0, 0, 2 and 3 pitches, row
+       channels 12.000 um and 11.936 um, spine 63.872 um (top-route-7),
+       and the specification gives them
    * - R5-4
      - low
      - The top's IR figure (1.46% on VDD) leaves out the tiles' own current,

@@ -424,9 +424,11 @@ inside a tile counts as closed to the router, and the nets into pins in such
 a gcell overflowed there. With the tiles' pins on M6 the rows moved by up to
 two pitches, which left a spine of 63.904 um and row channels of 11.930 um
 and 11.994 um (top-route-2). The tiles' pins are on M5 tracks, so every tile
-column starts on the 0.048 um M5 grid and the column pitch is 81.696 um,
-which leaves column channels of 11.982 um. The floorplan stage prints the
-rows' steps and every channel and stops on a channel wider than 12 um.
+column starts on the 0.048 um M5 grid and the column pitch is 81.696 um.
+With the M5 pins the rows move by 0, 0, 2 and 3 pitches (rows 0 to 3),
+which leaves a spine of 63.872 um, row channels of 12.000 um and 11.936 um
+and column channels of 11.982 um (top-route-7). The floorplan stage prints
+the rows' steps and every channel and stops on a channel wider than 12 um.
 
 Every long east-west net of the top runs in the spine. Over the tiles the top
 has only M7, which is vertical, and a plain channel of 12 um has about 520
