@@ -55,4 +55,11 @@ lock check has no locked copy to compare and is not applicable), gives::
     wire_length_um=87640 power_mw=8.9105 setup_slack_ns=0.00532
     hold_slack_ns=0.005872 timed_endpoints=6587
 
-The top is built again from synthesis with these views (top-route-7).
+The same run from the repository's own checkout, where the lock check
+compares the locked limits, with ``--record``, gives::
+
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+and wrote the figures above to ``runs/signoff.csv``. The top is built again
+from synthesis with these views (top-route-7).
