@@ -1,0 +1,46 @@
+====================
+Top Route, Run 7
+====================
+
+This run builds the top from synthesis at commit 0cd9b2f, with the views of
+the tile whose signal pins are on M5 (tile-pins-1), the synthesis that maps
+the delay search's register arrays one word at a time, and the M7 straps no
+longer cut at the pin rows. Threads are 4 up to the clock tree and 14 for
+the route. Every figure rests on the tile's abstract and Liberty views and
+on the SRAMs' typical-only models, so all are estimates.
+
+1. Floorplan and Placement
+==========================
+
+Synthesis took 6 min 6 s and the floorplan 5 min 43 s. The floorplan
+stage reads::
+
+    macro_place: tile row at 297.530 um lowered by 3 M6 pitches, pin gcell slack 0.102 um
+    macro_place: tile row at 89.230 um lowered by 0 M6 pitches, pin gcell slack 0.059 um
+    macro_place: tile row at 11.080 um lowered by 0 M6 pitches, pin gcell slack 0.119 um
+    macro_place: tile row at 219.380 um lowered by 2 M6 pitches, pin gcell slack 0.098 um
+    macro_place: north-south channel 11.982 um (three times)
+    macro_place: east-west channel 12.000 um
+    macro_place: spine 63.872 um
+    macro_place: east-west channel 11.936 um
+    pdn_spine_straps: M5 120 straps and 41304 vias added
+    pdn_spine_straps: M7 64 straps and 1400 vias added
+
+Placement took 23 min 8 s. Its summary, on placement parasitics with an
+ideal clock, reads::
+
+    cells 59777, without buffers 54835 (buffers 4942, inverters 6462, flops 3984; taps 13021, macros 18)
+    slow  setup WNS     -5.5 ps  TNS      -14.2 ps  hold WNS      8.9 ps
+    fast  setup WNS    250.1 ps  TNS        0.0 ps  hold WNS    -14.7 ps
+    loop 1: cand_q (tile) -> decision_q          slack     36.9 ps  wire  214.4 um
+    loop 2: decision_q -> tap_decision_q (tile)  slack    153.1 ps  wire  555.6 um
+
+against -19.9 ps of setup at SS in top-route-4.
+
+2. What Is Not Run Yet
+======================
+
+The clock tree, the route and every later stage had not run when the
+session ended. The route is the next step, with the global route's
+through-nets at the pin rows and the detailed route's count by iteration
+to be compared with top-route-6.
