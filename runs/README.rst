@@ -222,3 +222,14 @@ Figures at placement use placement parasitics and an ideal clock.
      - 0 after five iterations; SIGNOFF PASS
      - 69.714 x 66.150 um; LVT 8.6%, RVT 86.2%, SLVT 5.2%
      - ``tile_pins_1.rst``
+   * - top-route-7
+     - ``dfe_top``
+     - with the M5-pin tiles, from synthesis; placed, clock tree and route
+       not finished in the session
+     - -5.5 (placement)
+     - -14.2
+     - -14.7 (FF, before the tree)
+     - not reached
+     - not reached
+     - 59,777 cells; column channels 11.982 um
+     - ``top_route_7.rst``
