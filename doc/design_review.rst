@@ -319,8 +319,9 @@ passing).
    * - R4-6
      - low
      - The tile pins sit on M6, a horizontal layer, along a horizontal edge.
-     - Kept: each pin is reached from M7 above it, which the top routes over
-       the tiles. The tile is signed off with these pins.
+     - Kept at first: each pin was reached from M7 above it. After
+       top-route-6 the pins moved to M5 at the die edge, reached from
+       outside the tile, and the tile signs off with them (tile-pins-1).
      - Pin access in the top's detailed route.
      - open: the fault holds. After five iterations of the top's detailed
        route, 3,893 of its 3,931 violations lie at the tiles' pin edges
