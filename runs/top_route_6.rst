@@ -187,10 +187,11 @@ The final stage wrote the GDS (183.5 MB, with the tile's layout merged),
 and the sign-off command ran on it for the first time, with a copy of the
 top's configuration that named this run's files (``--only`` all checks but
 the benches, mutants, the check against the RTL, DRC and LVS, 6 cores).
-Fourteen checks passed: size, placement, structure, crossings, equivalence,
-grid, parasitics, corners, power, macros, exceptions, constrained, sdc and
-the gate-level benches (24 of 24 items, on the synthesized and the final
-netlist). Three failed::
+Fifteen checks passed: size, placement, structure, crossings, equivalence,
+grid, parasitics, corners, power, IR, macros, exceptions, constrained, sdc
+and the gate-level benches (24 of 24 items, on the synthesized and the
+final netlist). Slack, electrical, clocks, routing, levels and goals
+failed; the first three read::
 
     FAIL  slack        29 of 36 items passed
         fail setup/func/SS: -0.088181 ns, u_decision_spine/rotate_select_2[12]$_DFF_P_/QN
@@ -204,6 +205,15 @@ netlist). Three failed::
     FAIL  clocks       13 of 16 items passed
         fail port_skew/func/SS/core: 0.086584 ns (at most 0.060235),
              u_reset_tree/reset_south_n$_DFF_P_/CLK at 0.4279, mean 0.5145
+
+The routing check, which ended after 50 minutes, failed on the detailed
+route's own violations: 392 shorts, 394 of them M7 shorts at the pin rows,
+4 V6 cut-spacing misses, and shorts on M2 to M6 between three nets in the
+column channel and the obstruction of tile 6 at its east edge (x = 160.3
+um). The levels check found no sign-off run of the tile GDS that this top
+merges, since the tile's runs since then judged the M5-pin tile, and the
+goals check had no bench figures, since the benches were left out of this
+run. The run reported 41.8 mW of power at the signed-off period.
 
 The setup miss is the loop path of section 4. The slew and capacitance
 limits were read again at SS with OpenSTA on the databases before and after
