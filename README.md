@@ -25,11 +25,12 @@ the top can cross a pin row, and neither a reserve in the global route
 tile's signal pins therefore moved to M5 at its edge, where the top reaches
 them from outside the tile (design review, R5-1 to R5-4), and the top is
 being built again with the new tile (top-route-7, not finished). The first sign-off run on a routed top, that
-of top-route-6 with the M6 pins, passed 14 checks, among them equivalence,
+of top-route-6 with the M6 pins, passed 15 checks, among them equivalence,
 structure, crossings, the gate-level benches, power and IR (0.51% on VDD,
 0.56% on VSS), and failed slack (setup -88.2 ps on the loop path into the
 outer tiles, hold -27.5 ps at FF), electrical (2,371 slew misses at SS) and
-clocks (port skew of the south reset synchronizer). The check against the
+clocks (port skew of the south reset synchronizer), besides routing (392
+shorts). The check against the
 RTL passes once synthesis maps the delay search's register arrays one word
 at a time. The top has no route without violations, no sign-off run and no
 flat timing of the current flow, so the design as a whole is **not signed
@@ -68,7 +69,7 @@ estimates.
 | Clock insertion and skew, flat | 600 ps, 100 ps | not measured: 242 clock-trunk drivers are only partly annotated, since the trunk's nets share their buffers' names; tree estimate 459 to 527 ps at SS (top-route-2) | top-route-3 | a4c0973 |
 | Port timing against the neighbours' 600 ps | met | the flow pads the decision outputs to the neighbours' edge, 121.6 ps after the mean arrival at SS (top-route-4); estimate before that change on the clock-tree database without top wires: samples setup +102.4 ps, decisions hold -257.8 ps (SS) and -162.7 ps (FF); routed figure not measured | top-route-4, top-route-2 database | 62cc550, a4c0973 |
 | Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery on the routed top: LVT 9.4%, RVT 79.5%, SLVT 11.1%; 219.6 to 99.6 uW in the top's cells (TT), macros 257.8 uW; setup held (-90.6 to -88.2 ps) | top-route-6 | 7d29f94 |
-| Top sign-off checks on a routed top | SIGNOFF PASS | first run on the routed top (old synthesis, 419 routing violations): 14 checks pass (size, placement, structure, crossings, equivalence, grid, parasitics, corners, power, macros, exceptions, constrained, sdc, gate-level benches); slack, electrical (2,371 slew misses at SS) and clocks (port skew of the south reset synchronizer, 86.6 ps) fail; routing, IR, DRC and LVS not finished | top-route-6 | 7d29f94 |
+| Top sign-off checks on a routed top | SIGNOFF PASS | first run on the routed top (old synthesis, M6-pin tiles): 15 checks pass (size, placement, structure, crossings, equivalence, grid, parasitics, corners, power, IR, macros, exceptions, constrained, sdc, gate-level benches); slack, electrical (2,371 slew misses at SS), clocks (port skew of the south reset synchronizer, 86.6 ps) and routing (392 shorts) fail; levels and goals not judged in that run; DRC and LVS not run | top-route-6 | 7d29f94 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
 | Top static IR drop | 2% of the 3% | sign-off on the routed top: VDD 0.51%, VSS 0.56%, every M9 strap an ideal source (no bump sites named); the flow's own analysis of the placed top read VDD 1.46%, VSS 1.38% without the tiles' current (top-grid-1) | top-route-6 | 7d29f94 |
 
