@@ -37,10 +37,23 @@ ideal clock, reads::
 
 against -19.9 ps of setup at SS in top-route-4.
 
-2. What Is Not Run Yet
+2. Clock Tree
+=============
+
+The clock tree and its repair took 26 min 39 s and ended at setup +5.14 ps
+and hold +10.01 ps (placement parasitics, flow SDC). The tree's arrivals
+by group read::
+
+    clock: group    sinks    ss_min  ss_mean   ss_max    ff_min  ff_mean   ff_max
+    clock: tile        16     470.6    483.5    497.0     270.6    279.0    283.4
+    clock: ungated   1904     469.0    506.6    543.3     250.5    272.1    287.1
+    clock: gated     1693     464.9    492.4    532.6     249.0    263.7    284.0
+    clock: memory       2     361.6    368.6    375.5     197.4    203.1    208.8
+    clock: axi        387     493.6    498.5    518.6     231.3    235.2    250.8
+
+3. What Is Not Run Yet
 ======================
 
-The clock tree, the route and every later stage had not run when the
-session ended. The route is the next step, with the global route's
+The route and every later stage had not finished when the session ended. The route is the next step, with the global route's
 through-nets at the pin rows and the detailed route's count by iteration
 to be compared with top-route-6.
