@@ -51,7 +51,21 @@ by group read::
     clock: memory       2     361.6    368.6    375.5     197.4    203.1    208.8
     clock: axi        387     493.6    498.5    518.6     231.3    235.2    250.8
 
-3. What Is Not Run Yet
+3. Global Route
+===============
+
+With the tiles' pins on M5 the global route after the tree had no overflow
+on any layer, and took 4 min 3 s against 13 min 8 s in top-route-5::
+
+    M7             1987474        314628           15.83%             0 /  0 /  0
+    Total          9031060       2049263           22.69%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1311759 um
+
+The wire is 4.4% shorter than in top-route-5 (1,371,445 um), since the
+outer rows' nets now cross the inner tiles on M7 instead of going round
+them.
+
+4. What Is Not Run Yet
 ======================
 
 The route and every later stage had not finished when the session ended. The route is the next step, with the global route's
