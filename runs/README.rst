@@ -224,12 +224,12 @@ Figures at placement use placement parasitics and an ideal clock.
      - ``tile_pins_1.rst``
    * - top-route-7
      - ``dfe_top``
-     - with the M5-pin tiles, from synthesis; placed, clock tree and route
-       not finished in the session
-     - -5.5 (placement)
+     - with the M5-pin tiles, from synthesis to the clock tree; global
+       route clean, its repair stopped at -49.0 ps
+     - -5.5 (placement), +5.1 (tree)
      - -14.2
-     - -14.7 (FF, before the tree)
-     - not reached
+     - -14.7 (FF, before the tree), +10.0 (tree)
+     - 0
      - not reached
      - 59,777 cells; column channels 11.982 um
      - ``top_route_7.rst``

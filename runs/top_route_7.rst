@@ -65,9 +65,23 @@ The wire is 4.4% shorter than in top-route-5 (1,371,445 um), since the
 outer rows' nets now cross the inner tiles on M7 instead of going round
 them.
 
+The repair on global-route parasitics found 369 slew violations and
+291 failing setup endpoints, led by the row-0 tiles' tap-decision pins::
+
+    [INFO RSZ-0094] Found 291 endpoints with setup violations.
+           0* | ... | -211.616 |   -36687.6 |   -11773.7 |    291 | gen_tile\[3\].u_tile/tap_decision[24]
+         710* | ... |  -49.025 |   -34724.5 |    -1282.4 |    291 | u_decision_spine/decision_q\[127\]...
+
+It stood at -49.0 ps after 710 iterations when the session ended, and the
+run was stopped there. The loop path from the rotators to the row-0 tiles
+crosses a row-1 tile on M7, about 80 um with no place for a buffer, and is
+the path to read first in the next run.
+
 4. What Is Not Run Yet
 ======================
 
-The route and every later stage had not finished when the session ended. The route is the next step, with the global route's
+The route stage (global route, repair and detailed route) was stopped
+during the repair, so only the stages up to the clock tree are kept; the
+next run starts at the route stage. The route is the next step, with the global route's
 through-nets at the pin rows and the detailed route's count by iteration
 to be compared with top-route-6.
