@@ -44,6 +44,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The cells' own slew limit (320 ps in the kit's Liberty) also binds the
+# tile's input pins, whose Liberty view sets no limit: the tile was closed
+# with each input driven by a BUFx2, and a slower edge at its pins is timed
+# by the view's scalar setup as if it were not there (2.3 ns at a sample
+# pin of the routed top in top-route-8). The memories' own limit (227 ps)
+# is tighter and stands.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core]
 set axi_outside  [at_mean_arrival axi]

@@ -96,6 +96,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 
+# Wire-length bound (um) and margins (percent of the limits) of the repair
+# ahead of the setup repair in place_repair.tcl
+export PLACE_MAX_WIRE_LENGTH = 150
+export PLACE_SLEW_MARGIN     = 20
+export PLACE_CAP_MARGIN      = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -20,6 +20,19 @@ set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Hold from the axi registers to the core registers
+# ----------------------------------------------------------------------------
+
+# The axi registers hang on a chain of delay buffers with short wires, and
+# the core registers on the placed trunk, whose long wires the estimate
+# reads faster at FF than the extracted route does. In top-route-8 the 24
+# axi-to-core endpoints (register bank to LMS weights) that the flow had
+# left with its 10 ps hold margin missed by up to 22 ps at FF after the
+# route. The flow asks these paths for 30 ps more hold than the sign-off
+# modes, which keep the 8 ps uncertainty.
+set_clock_uncertainty -hold 38 -from [get_clocks axi] -to [get_clocks core]
+
+# ----------------------------------------------------------------------------
 # Neighbours' clock
 # ----------------------------------------------------------------------------
 

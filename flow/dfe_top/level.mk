@@ -11,7 +11,7 @@ TOP_SAVED_GOAL := $(.DEFAULT_GOAL)
 
 BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_ROUTE_CORES ?= 14
 
 # Route repair rounds and the detailed-route iterations of each
@@ -127,7 +127,7 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,plan.tcl outline.tcl pins.tcl s
                         $(TOP_ROOT)/flow/common/scan.tcl
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/1_synth.v $(TOP_FLOORPLAN_SCRIPTS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_FAST),,$(call top_config_until,Placement))
+	$(call top_stamp,$(TOP_RESULTS)/1_synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_FAST),,$(call top_config_until,Placement))
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
 	@start=$$($(TOP_CLOCK)); \
@@ -147,7 +147,7 @@ TOP_PLACE_SCRIPTS = $(addprefix $(TOP_FLOW)/,scan_stitch.tcl place_repair.tcl re
                     $(TOP_ROOT)/flow/common/scan.tcl
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS),,$(call top_config_until,Clock tree))
+	$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLACE_SCRIPTS),,$(call top_config_until,Clock tree))
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
 	@start=$$($(TOP_CLOCK)); \
@@ -180,7 +180,7 @@ top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST) $(addprefix $(TOP_FLOW)/,cts_wire.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl clock_common.tcl plan.tcl flow.sdc scan_reorder.tcl) $(TOP_ROOT)/flow/common/scan.tcl,,$(call top_config_until,Routing))
+	$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST) $(addprefix $(TOP_FLOW)/,cts_wire.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl clock_common.tcl plan.tcl flow.sdc scan_reorder.tcl) $(TOP_ROOT)/flow/common/scan.tcl,,$(call top_config_until,Routing))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	@start=$$($(TOP_CLOCK)); \
@@ -189,7 +189,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	@touch $@
 
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(addprefix $(TOP_FLOW)/,route_rules.tcl grt_layers.tcl grt_layers_end.tcl grt_repair.tcl route_check.tcl),,$(call top_config_until,Final))
+	$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix $(TOP_FLOW)/,route_rules.tcl grt_layers.tcl grt_layers_end.tcl grt_repair.tcl route_check.tcl),,$(call top_config_until,Final))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	@start=$$($(TOP_CLOCK)); \
