@@ -25,7 +25,7 @@ proc report_nets {report} {
     } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
       foreach source [regexp -all -inline {\S+} $sources] {
         if {[string match net:* $source]} {
-          dict set names [string map {\\ {}} [string range $source 4 end]] 1
+          dict set names [string range $source 4 end] 1
         }
       }
     }
@@ -53,7 +53,13 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 for {set round 1} {$round <= $::env(REPAIR_ROUNDS) && $count > 0} {incr round} {
   set rerouted 0
   foreach name $names {
+    # The report escapes the brackets of hierarchical names. In top-route-9
+    # the name without the escapes was not found (a net under
+    # weight_slice\[12\]), so the name is looked up as written first
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       error "route repair: net $name of $report not found"
     }
