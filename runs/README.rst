@@ -245,6 +245,19 @@ Figures at placement use placement parasitics and an ideal clock.
      - 0 (detailed route and sign-off DRC, routing and LVS)
      - 346,524 cells over both levels; 183.0 mW
      - ``top_route_8.rst``
+   * - top-route-9
+     - ``dfe_top``
+     - from synthesis with the design's 320 ps slew limit on the tile
+       pins, a 150 um wire bound at placement and 30 ps more axi-to-core
+       hold in the flow; detailed route done, route repair running when
+       recorded
+     - +5.3 (tree), -24.97 (global route, estimate)
+     - -61.6 (global route, estimate)
+     - +10.0 (tree), +7.74 (global route, estimate)
+     - 0
+     - 3 after the detailed route
+     - 1,202,775 um of wire
+     - ``top_route_9.rst``
    * - tile-eco-trial-1
      - ``dfe_tile``
      - trial on a copy of the routed tile: 1,212 hold buffers placed and
