@@ -511,5 +511,8 @@ top the flat analysis reads such a path at -271.95 ps where the
 Liberty-based timing reads no endpoint worse than -112.1 ps (top-route-8).
 Until the views carry a transition limit, chip timing must either hold
 every tile input to 320 ps (``set_max_transition``) or time the block
-flat. A flat analysis reads the top's netlist and SPEF with the tile's
+flat. The top's own SDCs do the first since commit 32f471c
+(``set_max_transition 320 [current_design]``), so that the top's flow
+repairs the nets into the tile pins and its sign-off judges them; the
+hand-off files above were built before that change. A flat analysis reads the top's netlist and SPEF with the tile's
 netlist and SPEF for each of the 16 tile instances (``make flat-timing``).

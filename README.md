@@ -32,6 +32,16 @@ transition limit, hides from the hierarchical sign-off. The design as a
 whole is therefore **not signed off**, and every miss stands in
 `signoff/pending` with its figure.
 
+Since then the top's sign-off SDCs set the cells' 320 ps slew limit on
+the design, so that the tile's input pins are repaired and judged too, and
+the flow bounds wires at 150 um at placement and asks the axi-to-core
+paths for more hold (commit 32f471c). The next run, top-route-9, has been
+routed to 3 violations with those changes (global-route estimate -24.97 ps
+setup against -36.38 ps in top-route-8); its route repair, ECO, final
+stage and sign-off had not run when this was written
+(`runs/top_route_9.rst`), so the figures below are still those of
+top-route-8.
+
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
 `runs/README.rst` has the run table and records. Top figures rest on the
