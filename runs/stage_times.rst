@@ -94,7 +94,32 @@ The top takes 4 h 20 min to its GDS and 5 h 25 min to the end of its
 sign-off run; the DRC deck took most of that run (DRC passed after 64 min
 in the first run and 53 min in the second), on 259 windows.
 
-4. Whole Run
+4. Top at 8 Threads up to the Tree (top-route-9)
+=================================================
+
+top-route-9 ran the top's stages up to the tree at 8 threads instead of 4,
+from the flow's own time files and log. Its later stages had not run when
+this was written.
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Synthesis                              8        6 min 02 s
+Floorplan, macros, regions, grid       8        4 min 20 s
+Placement                              8        21 min 46 s
+Clock tree and repair                  8        19 min 04 s
+Global route and its repair            14       39 min 15 s
+Detailed route, iterations 0 to 10     14       2 h 11 min
+Route repair of 3 violations           14       over 1 h 20 min
+=====================================  =======  ==========
+
+Eight threads saved about 9 minutes up to the tree. The route repair of
+the 3 violations that the detailed route left runs a whole detailed-route
+pass over the top, which took longer than the detailed route's last
+seven iterations together; a repair limited to the violations' region
+would save most of it.
+
+5. Whole Run
 ============
 
 Not measured from a clean checkout. Added up from the tables, the tile to
