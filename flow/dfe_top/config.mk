@@ -165,10 +165,14 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 # The detailed route stops before it starts on a guide above M7
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/route_check.tcl
 
-# Ten detailed-route iterations. The later ones take about three minutes
-# and gained about ten violations each (top-route-4), so what is left goes
-# to the route repair (route_repair.tcl) instead of the stock 64.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Twenty detailed-route iterations instead of the stock 64; the router
+# stops early when none is left. In top-route-9 three shorts stood from
+# iteration 8 to 10, at half a minute an iteration, and the route repair
+# (route_repair.tcl) of those three took over 80 minutes, since each of
+# its rounds is a whole detailed-route pass over the top. The later
+# iterations of the router's own schedule raise its costs on what is left,
+# for a few minutes; the repair takes only what they leave.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Final
