@@ -203,3 +203,15 @@ export ECO_SPREAD_MAX = 80
 # at SS and the falling slack steps, in ps
 export RECOVER_SETUP_MARGIN = 5
 export RECOVER_STEPS        = 80 50 35 25 15
+
+# Buffer ECO on the routed top after the Vt ECO (flow/common/eco_buffer.tcl):
+# setup margin at SS and hold margin at FF in ps, slew and capacitance
+# margin in percent of the limits, and the detailed-route iterations. On a
+# trial on the closed tile (tile-eco-trial-2) the resizer's setup read
+# about 18 ps better than the extracted route afterwards, since the nets
+# that it makes have no parasitics until the next extraction; the setup
+# margin allows for that.
+export BUFFER_SETUP_MARGIN     = 20
+export BUFFER_HOLD_MARGIN      = 10
+export BUFFER_SLEW_MARGIN      = 20
+export BUFFER_ROUTE_ITERATIONS = 20

@@ -226,7 +226,25 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	echo "eco $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/eco.time
 	@touch $@
 
-# Leakage recovery by Vt swap on the ECO's database, which then becomes
+# Buffer ECO on the Vt ECO's database, for the slew, hold and setup misses
+# that Vt swaps leave (flow/common/eco_buffer.tcl). Without a miss in the
+# ECO's extracted timing it copies its input; otherwise it costs a
+# detailed-route pass over the top.
+.PHONY: top-buffer
+top-buffer: $(TOP_STAMPS)/buffer.done
+
+$(TOP_STAMPS)/buffer.sha: $(TOP_STAMPS)/eco.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.spef $(TOP_ROOT)/flow/common/eco_buffer.tcl $(TOP_ROOT)/flow/common/electrical.tcl $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/config.mk,)
+
+$(TOP_STAMPS)/buffer.done: $(TOP_STAMPS)/buffer.sha
+	@start=$$($(TOP_CLOCK)); \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_buffer \
+	  BUFFER_INPUT=5_4_eco BUFFER_OUTPUT=5_4_buffer BUFFER_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+	  BUFFER_SDC=$(TOP_FLOW)/flow.sdc && \
+	echo "buffer $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/buffer.time
+	@touch $@
+
+# Leakage recovery by Vt swap on the buffer ECO's database, which then becomes
 # 5_route.odb. The TT leakage before and after is written beside it.
 TOP_VT_LIBS = $(TOP_TILE_VIEWS)/dfe_tile_typ.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -234,15 +252,15 @@ TOP_VT_LIBS = $(TOP_TILE_VIEWS)/dfe_tile_typ.lib $(FLOW_HOME)/platforms/asap7/li
 .PHONY: top-recover
 top-recover: $(TOP_STAMPS)/recover.done
 
-$(TOP_STAMPS)/recover.sha: $(TOP_STAMPS)/eco.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_4_eco.odb $(TOP_ROOT)/flow/common/vt_recover.tcl $(TOP_ROOT)/flow/common/electrical.tcl $(TOP_FLOW)/config.mk,)
+$(TOP_STAMPS)/recover.sha: $(TOP_STAMPS)/buffer.done top-force
+	$(call top_stamp,$(TOP_RESULTS)/5_4_buffer.odb $(TOP_ROOT)/flow/common/vt_recover.tcl $(TOP_ROOT)/flow/common/electrical.tcl $(TOP_FLOW)/config.mk,)
 
 $(TOP_STAMPS)/recover.done: $(TOP_STAMPS)/recover.sha
 	@start=$$($(TOP_CLOCK)); \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_recover \
-	  RECOVER_INPUT=5_4_eco RECOVER_SDC=$(TOP_FLOW)/flow.sdc && \
+	  RECOVER_INPUT=5_4_buffer RECOVER_SDC=$(TOP_FLOW)/flow.sdc && \
 	echo "recover $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/recover.time
-	VT_ODB=$(TOP_RESULTS)/5_4_eco.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
+	VT_ODB=$(TOP_RESULTS)/5_4_buffer.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_before_recovery.txt
 	VT_ODB=$(TOP_RESULTS)/5_5_recover.odb VT_REPORT_ONLY=1 VT_MACRO_LIBS="$(TOP_VT_LIBS)" \
 	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/vt_mix.tcl > $(TOP_BUILD)/vt_after_recovery.txt

@@ -1,0 +1,178 @@
+# ============================================================================
+# eco_buffer.tcl
+# Buffer ECO on a routed database: slew, hold and setup misses that Vt
+# swaps could not close
+# ============================================================================
+
+# Runs after the Vt-swap ECO, on its database and on the SPEF that the ECO
+# wrote (Vt swaps keep every wire, so that SPEF still holds). Where the
+# extracted timing has no miss at SS and FF and no pin over a limit, the
+# input is copied unchanged. Otherwise, following the ECO round of the
+# sign-off tool's closing notes:
+#   1. the fillers come out and the global router starts incremental work;
+#   2. the resizer repairs slew and capacitance, then setup at SS and hold
+#      at FF with the stage's margins, on the extracted parasitics (nets
+#      that it makes have none until the next extraction);
+#   3. every cell that was there before is LOCKED, so that detailed
+#      placement moves only new and resized cells, and PLACED again after;
+#   4. each net of a new, resized or moved cell loses its wires, the global
+#      router routes the changed nets, and the detailed router routes every
+#      net without wires among the rest;
+#   5. the fillers go back and the supplies are connected.
+# The final stage extracts again, and the sign-off judges the result.
+#
+# Environment: BUFFER_INPUT and BUFFER_OUTPUT (database stems in
+# RESULTS_DIR), BUFFER_SPEF, BUFFER_SDC, BUFFER_SETUP_MARGIN and
+# BUFFER_HOLD_MARGIN (ps), BUFFER_SLEW_MARGIN (percent of the limits) and
+# BUFFER_ROUTE_ITERATIONS. BUFFER_FORCE=1 runs the ECO on a database with
+# no miss, for trials on a closed block.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(BUFFER_INPUT).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] electrical.tcl]
+
+set input  $::env(RESULTS_DIR)/$::env(BUFFER_INPUT).odb
+set output $::env(RESULTS_DIR)/$::env(BUFFER_OUTPUT).odb
+set spef   $::env(BUFFER_SPEF)
+if {![file exists $spef]} {
+  error "eco_buffer: no SPEF $spef"
+}
+
+# The SDC counts port delays from the port registers' mean clock arrival,
+# so it is read with the parasitics in, and they are read again after it
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(BUFFER_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+set setup_margin [expr {double($::env(BUFFER_SETUP_MARGIN))}]
+set hold_margin  [expr {double($::env(BUFFER_HOLD_MARGIN))}]
+set slew_margin  $::env(BUFFER_SLEW_MARGIN)
+
+proc worst_slack {side corner} {
+  set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_window {title} {
+  puts [format "eco_buffer: %s: setup at slow %.2f ps, hold at fast %.2f ps, %d pins over a limit" \
+    $title [worst_slack max slow] [worst_slack min fast] [llength [electrical_violators {slow fast}]]]
+}
+
+set block [ord::get_db_block]
+set setup [worst_slack max slow]
+set hold  [worst_slack min fast]
+set electrical [llength [electrical_violators {slow fast}]]
+report_window "before"
+
+set force [expr {[info exists ::env(BUFFER_FORCE)] && $::env(BUFFER_FORCE)}]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$force} {
+  puts "eco_buffer: no miss at SS or FF and no pin over a limit; input kept"
+  file copy -force $input $output
+  exit
+}
+
+# Every cell as it stands but the fillers, to tell new, resized and moved
+# cells afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+report_window "after the design repair"
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  report_window "after the setup repair"
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_window "after the hold repair"
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires off each net of a new, resized or moved cell
+set changed 0
+set cut 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco_buffer: $changed cells new, resized or moved, $removed removed, $cut wires cut"
+
+global_route -end_incremental
+
+# Same router settings as the flow's detailed route
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BUFFER_OUTPUT)_drc.rpt \
+  -droute_end_iter $::env(BUFFER_ROUTE_ITERATIONS) -verbose 1 {*}$arguments
+puts "eco_buffer: detailed route [expr {[clock seconds] - $start}] s"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco_buffer: $unrouted nets without wires after the detailed route"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $output
+puts "eco_buffer: [file tail $output] written"
