@@ -258,6 +258,20 @@ Figures at placement use placement parasitics and an ideal clock.
      - 3 after the detailed route
      - 1,202,775 um of wire
      - ``top_route_9.rst``
+   * - top-route-10
+     - both
+     - clean build of both levels from an empty build folder on a new
+       machine (tile as tile-pins-1, SIGNOFF PASS); top to GDS with 20
+       detailed-route iterations, sign-off run (SIGNOFF FAIL: routing,
+       record; open: slack, electrical) and project checks
+     - -82.9 (SS, sign-off); flat -134.22
+     - -741 (31 endpoints)
+     - -5.0 (FF, 1 endpoint)
+     - 0
+     - 1 (M6 spacing at tile 9's pin edge, detailed route and sign-off
+       routing); sign-off DRC and LVS pass
+     - 40 slew misses at SS, 1 capacitance miss; 185.4 mW
+     - ``top_route_10.rst``
    * - tile-eco-trial-1
      - ``dfe_tile``
      - trial on a copy of the routed tile: 1,212 hold buffers placed and
@@ -269,3 +283,14 @@ Figures at placement use placement parasitics and an ideal clock.
      - 0 after five iterations
      - 2,801 cells moved
      - ``tile_eco_trial_1.rst``
+   * - tile-eco-trial-2
+     - ``dfe_tile``
+     - trial of the buffer ECO stage, forced on a copy of the closed
+       routed tile: 958 buffers and 68 Vt swaps placed and routed
+     - +8.06 before, -3.39 after (extracted)
+     - not read
+     - +5.87 before, +3.95 after (extracted)
+     - n/a
+     - 0 after four iterations
+     - 7 min 22 s of detailed route at 4 threads
+     - ``tile_eco_trial_2.rst``

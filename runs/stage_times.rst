@@ -122,7 +122,8 @@ would save most of it.
 5. Whole Run
 ============
 
-Not measured from a clean checkout. Added up from the tables, the tile to
+Section 6 gives the first build from an empty build folder. Before it,
+the whole was not measured from a clean checkout. Added up from the tables, the tile to
 its views takes about 55 minutes, the top to its GDS 4 h 20 min and its
 sign-off run 1 h 05 min, so the whole takes about 6 hours 20 minutes in
 sequence, against a target of about 5 hours. The tile's flow and sign-off
@@ -131,3 +132,40 @@ part, since the top reads the tile's views. The detailed route is half of
 the top's time; the next steps to shorten the whole are fewer detailed
 route threads lost to the machine's other jobs and the sign-off run's
 checks in parallel with the top's project checks.
+
+6. Clean Build on a New Machine (top-route-10)
+==============================================
+
+top-route-10 built both levels from an empty build folder on a new
+machine of the same kind (15 cores, 48 GB), stage by stage by hand rather
+than by one ``make signoff``. The times are the stamps' file times and the
+flow's own time files; the top's global route is the grt stage's time
+with its repair, its detailed route the stage with fill.
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Tile to its views (``make tile-views``)  8      21 min
+Tile's sign-off run                    own      2 min 53 s
+Top synthesis                          8        2 min 14 s
+Top floorplan                          8        1 min 58 s
+Top placement                          8        9 min 41 s
+Top clock tree and repair              8        8 min 18 s
+Top global route and its repair        14       17 min
+Top detailed route, 20 iterations      14       53 min 27 s
+Top route repair (one round)           14       24 min 26 s
+Top Vt ECO                             8        4 min 21 s
+Top Vt recovery                        8        6 min 02 s
+Top final report, GDS and picture      8        6 min 20 s
+Top's sign-off run                     own      27 min 42 s
+Flat timing and four project checks    3 jobs   5 min 28 s
+=====================================  =======  ==========
+
+The top took 2 h 17 min from synthesis to its GDS, and the whole to the
+end of the project checks about 3 h 20 min, against about 6 h 20 min
+added up from the earlier runs: this machine ran every stage two to three
+times faster (the tile's detailed route took 9 min 46 s here against 30
+min 56 s in tile-route-1), and the top's router took 50 min 55 s for 20
+iterations against 2 h 11 min for 11 in top-route-9. The route repair
+round gained nothing (one violation before and after); the top's views,
+``ir-sum`` and the hand-off were not run.

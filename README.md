@@ -35,12 +35,20 @@ whole is therefore **not signed off**, and every miss stands in
 Since then the top's sign-off SDCs set the cells' 320 ps slew limit on
 the design, so that the tile's input pins are repaired and judged too, and
 the flow bounds wires at 150 um at placement and asks the axi-to-core
-paths for more hold (commit 32f471c). The next run, top-route-9, has been
-routed to 3 violations with those changes (global-route estimate -24.97 ps
-setup against -36.38 ps in top-route-8); its route repair, ECO, final
-stage and sign-off had not run when this was written
-(`runs/top_route_9.rst`), so the figures below are still those of
-top-route-8.
+paths for more hold (commit 32f471c). top-route-10 (commit 46705ce) built
+both levels with those changes from an empty build folder: the tile
+rebuilt to the same figures and SIGNOFF PASS, and the top's sign-off run
+gives SIGNOFF FAIL with 26 checks passing (DRC, LVS, clocks, equivalence,
+RTL, gate-level benches, power, IR, levels and goals among them): slack
+(setup -82.9 ps at SS on loop cycle 2, hold -5.0 ps at FF on one
+endpoint) and electrical (40 slew misses at SS, one capacitance miss) are
+open, routing fails on one M6 spacing violation at tile 9's pin edge, and
+the record differs from top-route-8's figures. Flat timing reads -134.22
+ps of setup at SS and meets insertion, skew and the port check
+(`runs/top_route_10.rst`). A buffer ECO stage for the misses that Vt
+swaps leave (`flow/common/eco_buffer.tcl`) has been tried on the tile
+only (`runs/tile_eco_trial_2.rst`). The table's top rows give top-route-10's figures where it measured
+them.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -68,13 +76,13 @@ estimates.
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
 | Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
-| Top detailed route | no violation, signals on M2 to M7 | 0 violations after nine iterations (35,627 after the first), no signal wire on M8; sign-off routing, DRC (259 windows) and LVS pass | top-route-8 | 74778a2 |
-| Top setup and hold, routed, SS and FF | met | setup -112.1 ps at SS (96 endpoints, loop cycle 2 into the outer tiles), hold -11.5 ps at FF (14 endpoints, register bank to the LMS weights), after the ECO with clock cells; -162.1 ps and -18.7 ps before it (ab137c1); flat timing -271.95 ps setup at SS | top-route-8 | bb1205a |
-| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 -112.1 ps on the routed top (-204.4 ps flat); cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-8, tile-recover-1 | bb1205a, 5c6d496 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | insertion at most 558.3 ps, skew 87.4 ps at SS and 77.0 ps at FF (`make flat-timing`); 599.4 ps and 128.6 ps before the ECO with clock cells | top-route-8 | bb1205a |
-| Port timing against the neighbours' 600 ps | met | samples setup +130.67 ps at SS, hold +104.92 ps at FF; decisions setup +366.21 ps at SS, hold +51.23 ps at FF (`make flat-timing`) | top-route-8 | ab137c1 |
-| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 9.0%, RVT 80.9%, SLVT 10.0% (before: 18.0%, 53.0%, 29.1%); 212.8 to 95.1 uW in the top's cells (TT), macros 257.8 uW; setup held at -112.1 ps | top-route-8 | bb1205a |
-| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (among them routing, DRC, LVS, clocks, equivalence, RTL, gate-level benches, power, IR, levels, goals, record); slack (setup -112.1 ps SS, hold -11.5 ps FF) and electrical (134 slew misses at SS) are open and listed in `signoff/pending`; the tile-pin transitions (2,911 pins over 320 ps) are counted by no check | top-route-8 | bb1205a |
+| Top detailed route | no violation, signals on M2 to M7 | 1 M6 spacing violation at tile 9's pin edge after 20 iterations and one repair round (37,807 after the first), no signal wire on M8; sign-off DRC (259 windows) and LVS pass, routing fails on that violation; top-route-8 routed clean | top-route-10 | 46705ce |
+| Top setup and hold, routed, SS and FF | met | setup -82.9 ps at SS (31 endpoints, loop cycle 2 into tiles 0 and 3), hold -5.0 ps at FF (one endpoint); -133.3 ps and -12.7 ps before the Vt ECO; flat timing -134.22 ps setup at SS | top-route-10 | 46705ce |
+| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 -82.9 ps on the routed top (-134.22 ps flat); cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-10, tile-recover-1 | 46705ce, 5c6d496 |
+| Clock insertion and skew, flat | 600 ps, 100 ps | insertion at most 536.4 ps, core skew 81.0 ps at SS and 75.6 ps at FF (`make flat-timing`) | top-route-10 | 46705ce |
+| Port timing against the neighbours' 600 ps | met | samples setup +142.84 ps at SS, hold +113.91 ps at FF; decisions setup +402.70 ps at SS, hold +38.62 ps at FF (`make flat-timing`) | top-route-10 | 46705ce |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 8.7%, RVT 81.0%, SLVT 10.3% (before: 17.2%, 54.2%, 28.6%); 219.1 to 101.9 uW in the top's cells (TT), macros 257.8 uW; setup held at -82.9 ps | top-route-10 | 46705ce |
+| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, clocks, equivalence, RTL, gate-level benches, power, IR, levels, goals); routing (one M6 spacing violation) and record (figures differ from top-route-8's) fail; slack and electrical (40 slew misses at SS, one capacitance miss) are open, all listed in `signoff/pending` | top-route-10 | 46705ce |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
 | Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-8 | bb1205a |
 
