@@ -24,7 +24,8 @@
 # Environment: BUFFER_INPUT and BUFFER_OUTPUT (database stems in
 # RESULTS_DIR), BUFFER_SPEF, BUFFER_SDC, BUFFER_SETUP_MARGIN and
 # BUFFER_HOLD_MARGIN (ps), BUFFER_SLEW_MARGIN (percent of the limits) and
-# BUFFER_ROUTE_ITERATIONS. BUFFER_FORCE=1 runs the ECO on a database with
+# BUFFER_ROUTE_ITERATIONS, BUFFER_DRC_REPORT (the detailed router's
+# violations on BUFFER_INPUT; empty for a clean route). BUFFER_FORCE=1 runs the ECO on a database with
 # no miss, for trials on a closed block.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -69,15 +70,47 @@ proc report_window {title} {
     $title [worst_slack max slow] [worst_slack min fast] [llength [electrical_violators {slow fast}]]]
 }
 
+# Violations that the detailed route and its repair left: layer, box and
+# signal nets of each, from the router's report on the input database
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "eco_buffer: no violation report $report"
+  }
+  set violations {}
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+    } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x1 y1 x2 y2 layer]} {
+      lappend violations [list $layer $x1 $y1 $x2 $y2 $nets]
+    } elseif {[string trim $line] ne "" && ![string match "*srcs:*" $line]} {
+      close $file
+      error "eco_buffer: unread line in $report: $line"
+    }
+  }
+  close $file
+  return $violations
+}
+
 set block [ord::get_db_block]
 set setup [worst_slack max slow]
 set hold  [worst_slack min fast]
 set electrical [llength [electrical_violators {slow fast}]]
+set violations [route_violations $::env(BUFFER_DRC_REPORT)]
 report_window "before"
+puts "eco_buffer: [llength $violations] routing violations in [file tail $::env(BUFFER_DRC_REPORT)]"
 
 set force [expr {[info exists ::env(BUFFER_FORCE)] && $::env(BUFFER_FORCE)}]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && !$force} {
-  puts "eco_buffer: no miss at SS or FF and no pin over a limit; input kept"
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $violations] && !$force} {
+  puts "eco_buffer: no miss at SS or FF, no pin over a limit and no routing violation; input kept"
   file copy -force $input $output
   exit
 }
@@ -144,6 +177,43 @@ dict for {name entry} $before {
 }
 puts "eco_buffer: $changed cells new, resized or moved, $removed removed, $cut wires cut"
 
+# Routing violations left by the route and its repair. Rerouting their nets
+# alone gave the same shape at the same place (top-route-10: one M6 spacing
+# violation between a net's via pad on the first M6 track outside a tile's
+# pin edge and the tile's M6 obstruction, which as a wide shape needs
+# 0.072 um, not 0.032 um). So each violating net loses its wires and, for
+# this route only, the place of the violation is blocked on its layer, 0.032
+# um (one M6 width) past the box on every side; the blockages come out
+# before the database is written.
+set steering {}
+foreach violation $violations {
+  lassign $violation layer_name x1 y1 x2 y2 names
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "eco_buffer: layer $layer_name of a routing violation not found"
+  }
+  set bloat 0.032
+  lappend steering [odb::dbObstruction_create $block $layer \
+    [ord::microns_to_dbu [expr {$x1 - $bloat}]] [ord::microns_to_dbu [expr {$y1 - $bloat}]] \
+    [ord::microns_to_dbu [expr {$x2 + $bloat}]] [ord::microns_to_dbu [expr {$y2 + $bloat}]]]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco_buffer: net $name of a routing violation not found"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cut
+    }
+  }
+}
+puts "eco_buffer: [llength $steering] routing violations blocked for the route, $cut wires cut in all"
+
 global_route -end_incremental
 
 # Same router settings as the flow's detailed route
@@ -159,6 +229,9 @@ set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/$::env(BUFFER_OUTPUT)_drc.rpt \
   -droute_end_iter $::env(BUFFER_ROUTE_ITERATIONS) -verbose 1 {*}$arguments
 puts "eco_buffer: detailed route [expr {[clock seconds] - $start}] s"
+foreach obstruction $steering {
+  odb::dbObstruction_destroy $obstruction
+}
 
 set unrouted 0
 foreach net [$block getNets] {

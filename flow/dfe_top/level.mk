@@ -234,13 +234,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 top-buffer: $(TOP_STAMPS)/buffer.done
 
 $(TOP_STAMPS)/buffer.sha: $(TOP_STAMPS)/eco.done top-force
-	$(call top_stamp,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.spef $(TOP_ROOT)/flow/common/eco_buffer.tcl $(TOP_ROOT)/flow/common/electrical.tcl $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/config.mk,)
+	$(call top_stamp,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.spef $(TOP_BUILD)/reports/5_3_repair_drc.rpt $(TOP_ROOT)/flow/common/eco_buffer.tcl $(TOP_ROOT)/flow/common/electrical.tcl $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/config.mk,)
 
 $(TOP_STAMPS)/buffer.done: $(TOP_STAMPS)/buffer.sha
 	@start=$$($(TOP_CLOCK)); \
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_buffer.tcl RUN_LOG_NAME_STEM=5_4_buffer \
 	  BUFFER_INPUT=5_4_eco BUFFER_OUTPUT=5_4_buffer BUFFER_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
-	  BUFFER_SDC=$(TOP_FLOW)/flow.sdc && \
+	  BUFFER_SDC=$(TOP_FLOW)/flow.sdc BUFFER_DRC_REPORT=$(TOP_BUILD)/reports/5_3_repair_drc.rpt && \
 	echo "buffer $$(( $$($(TOP_CLOCK)) - start )) s" > $(TOP_BUILD)/buffer.time
 	@touch $@
 

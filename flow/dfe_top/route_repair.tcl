@@ -37,8 +37,9 @@ proc report_nets {report} {
 set report $::env(REPAIR_REPORT)
 lassign [report_nets $report] count names
 puts "route repair: $count violations after the detailed route, [llength $names] nets"
-set best       $::env(RESULTS_DIR)/$::env(REPAIR_INPUT).odb
-set best_count $count
+set best        $::env(RESULTS_DIR)/$::env(REPAIR_INPUT).odb
+set best_count  $count
+set best_report $report
 
 # Same router settings as the flow's detailed route
 set arguments {}
@@ -80,10 +81,13 @@ for {set round 1} {$round <= $::env(REPAIR_ROUNDS) && $count > 0} {incr round} {
   if {$count >= $before} break
   set best $::env(RESULTS_DIR)/5_3_repair_$round.odb
   set best_count $count
+  set best_report $report
   write_db $best
 }
 
 file copy -force $best $::env(RESULTS_DIR)/5_3_repair.odb
+# The kept database's violations, for the buffer ECO stage
+file copy -force $best_report $::env(REPORTS_DIR)/5_3_repair_drc.rpt
 set summary [open $::env(REPORTS_DIR)/5_3_repair.txt w]
 puts $summary "route repair: [file tail $best] kept, $best_count violations"
 close $summary
