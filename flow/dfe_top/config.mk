@@ -209,9 +209,11 @@ export RECOVER_STEPS        = 80 50 35 25 15
 # margin in percent of the limits, and the detailed-route iterations. On a
 # trial on the closed tile (tile-eco-trial-2) the resizer's setup read
 # about 18 ps better than the extracted route afterwards, since the nets
-# that it makes have no parasitics until the next extraction; the setup
-# margin allows for that.
-export BUFFER_SETUP_MARGIN     = 20
+# that it makes have no parasitics until the next extraction. On the top,
+# flat timing also read the worst tile-input path 51 ps worse than the
+# tile's Liberty view did (top-route-10, at 0.50 ns of input slew), so the
+# setup margin allows for both.
+export BUFFER_SETUP_MARGIN     = 40
 export BUFFER_HOLD_MARGIN      = 10
 export BUFFER_SLEW_MARGIN      = 20
 export BUFFER_ROUTE_ITERATIONS = 20
