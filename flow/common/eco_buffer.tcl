@@ -41,6 +41,21 @@ if {![file exists $spef]} {
   error "eco_buffer: no SPEF $spef"
 }
 
+# The flow's cell list. Each flow step sets it for itself, and this script
+# did not before run 2 of the top's buffer ECO (top-route-11): the resizer
+# then drove 80 to 105 um nets to the tiles with HB1xp67 delay cells, and
+# setup fell to -482 ps at SS once the route was extracted.
+if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
+  error "eco_buffer: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets that the resizer makes get placement estimates, and every net it
+# leaves keeps its extracted parasitics from the SPEF read below. Without an
+# estimate source (EST-0027 in run 1) a new net had no wire at all, so a
+# weak buffer looked strong enough for any length.
+estimate_parasitics -placement
+
 # The SDC counts port delays from the port registers' mean clock arrival,
 # so it is read with the parasitics in, and they are read again after it
 foreach corner {slow fast} {
