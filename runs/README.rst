@@ -272,6 +272,21 @@ Figures at placement use placement parasitics and an ideal clock.
        routing); sign-off DRC and LVS pass
      - 40 slew misses at SS, 1 capacitance miss; 185.4 mW
      - ``top_route_10.rst``
+   * - top-route-11
+     - both
+     - second clean build of both levels (tile as tile-pins-1, SIGNOFF
+       PASS); top to GDS through the buffer ECO stage (run 1 with HB1xp67
+       wire buffers and no estimate source, -482 ps extracted, not signed
+       off; run 2 corrected), sign-off run (SIGNOFF FAIL on the stale
+       routing row only; open: slack, electrical, record) and project
+       checks
+     - -113.8 (SS, sign-off); flat -167.54
+     - -2,357 (65 endpoints)
+     - +9.7 (FF)
+     - 0
+     - 0 after the ECO route; sign-off routing items, DRC and LVS pass
+     - 65 slew misses at SS, no capacitance miss; 185.6 mW
+     - ``top_route_11.rst``
    * - tile-eco-trial-1
      - ``dfe_tile``
      - trial on a copy of the routed tile: 1,212 hold buffers placed and

@@ -169,3 +169,38 @@ min 56 s in tile-route-1), and the top's router took 50 min 55 s for 20
 iterations against 2 h 11 min for 11 in top-route-9. The route repair
 round gained nothing (one violation before and after); the top's views,
 ``ir-sum`` and the hand-off were not run.
+
+7. Second Clean Build (top-route-11)
+====================================
+
+top-route-11 built both levels again from an empty build folder, with the
+tile's sign-off run beside the top's synthesis, from the stamps' file
+times and the flow's own time files. Its top ran the new buffer ECO stage
+twice: run 1 (42 min 19 s) was found faulty after its recovery and final
+stage, and run 2 followed from the Vt ECO's database.
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Tile to its views                      8        21 min 31 s
+Tile's sign-off run                    own      3 min 28 s
+Tile checks and hand-off               1 job    8 min 10 s
+Top synthesis                          8        2 min 51 s
+Top floorplan                          8        2 min 04 s
+Top placement                          8        9 min 33 s
+Top clock tree and repair              8        8 min 06 s
+Top global route, repair, detailed     14       1 h 07 min 59 s
+route (20 iterations)
+Top route repair (one round)           14       22 min 05 s
+Top Vt ECO                             8        4 min 25 s
+Top buffer ECO (run 2)                 14       37 min 31 s
+Top Vt recovery                        8        5 min 58 s
+Top final report, GDS and picture      8        6 min 02 s
+Top's sign-off run                     own      23 min 15 s
+Flat timing, four checks and ir-sum    3 jobs   4 min 12 s
+=====================================  =======  ==========
+
+With one buffer ECO run, the top's stages add up to 2 h 46 min 34 s from
+synthesis to its GDS, and the whole, tile first, to about 3 h 35 min to
+the end of the project checks, within the five hours asked of ``make signoff``. The
+route repair round again gained nothing (one violation before and after).

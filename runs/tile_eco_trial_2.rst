@@ -34,3 +34,10 @@ since the nets it makes have no parasitics until the next extraction and
 the router moves other wires; on the closed tile the forced ECO cost
 setup. The top's stage therefore runs only where the extracted timing
 misses, with a setup margin of 20 ps (``BUFFER_SETUP_MARGIN``).
+
+Note added after top-route-11: the script of this trial set neither the
+flow's cell list (``set_dont_use``, which bars the ``*xp*`` cells) nor an
+estimate source for the nets it made (EST-0027 in its log), faults found
+when its first run on the top drove long nets with ``HB1xp67`` delay cells
+(``top_route_11.rst``, section 3). Both were put right in commit f9b9d68;
+this trial was not run again.

@@ -9,7 +9,7 @@ Sign-sign LMS adapts every weight, and a delay search moves idle floating taps
 onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 `dfe_tile` partitions and a `dfe_top` level with two SRAMs.
 
-![dfe_top routed (top-route-8): 16 tiles, the spine between rows 1 and 2, both SRAMs in the east band, signals on M2 to M7](runs/pictures/dfe_top_route8.png)
+![dfe_top routed (top-route-11): 16 tiles, the spine between rows 1 and 2, both SRAMs in the east band, signals on M2 to M7](runs/pictures/dfe_top_route11.png)
 
 ## Status
 
@@ -36,19 +36,26 @@ Since then the top's sign-off SDCs set the cells' 320 ps slew limit on
 the design, so that the tile's input pins are repaired and judged too, and
 the flow bounds wires at 150 um at placement and asks the axi-to-core
 paths for more hold (commit 32f471c). top-route-10 (commit 46705ce) built
-both levels with those changes from an empty build folder: the tile
-rebuilt to the same figures and SIGNOFF PASS, and the top's sign-off run
-gives SIGNOFF FAIL with 26 checks passing (DRC, LVS, clocks, equivalence,
-RTL, gate-level benches, power, IR, levels and goals among them): slack
-(setup -82.9 ps at SS on loop cycle 2, hold -5.0 ps at FF on one
-endpoint) and electrical (40 slew misses at SS, one capacitance miss) are
-open, routing fails on one M6 spacing violation at tile 9's pin edge, and
-the record differs from top-route-8's figures. Flat timing reads -134.22
-ps of setup at SS and meets insertion, skew and the port check
-(`runs/top_route_10.rst`). A buffer ECO stage for the misses that Vt
-swaps leave (`flow/common/eco_buffer.tcl`) has been tried on the tile
-only (`runs/tile_eco_trial_2.rst`). The table's top rows give top-route-10's figures where it measured
-them.
+both levels with those changes from an empty build folder: setup -82.9 ps
+at SS, hold -5.0 ps at FF, 40 slew misses and one M6 spacing violation
+(`runs/top_route_10.rst`). A buffer ECO stage on the routed top
+(`flow/common/eco_buffer.tcl`, stage `top-buffer`) followed, and
+top-route-11 (commits 129fdee and f9b9d68) built both levels again with it
+from an empty build folder. The tile rebuilt to the same figures and
+SIGNOFF PASS (28 checks). The top routes clean after the ECO and its
+sign-off run passes DRC, LVS, routing, clocks, equivalence, RTL,
+gate-level benches, power, IR, levels and goals, with hold met (+9.7 ps
+at FF); it gives SIGNOFF FAIL only because the pending row of the earlier
+M6 violation had nothing left to hold (removed since), and three items stay open:
+slack (setup -113.8 ps at SS on loop cycle 2 into tiles 2 and 3, 65
+endpoints), electrical (65 slew misses at SS, coefficient and
+tap-decision pins of the tiles) and record. Flat timing reads -167.54 ps
+of setup at SS and meets hold, insertion, skew and the port check
+(`runs/top_route_11.rst`). The ECO's first run on the top was faulty (no
+cell list and no estimate source: delay cells drove 90 um nets) and was
+not signed off. The design as a whole is **not signed off**; each miss
+stands in `signoff/pending` with its figure. The table's top rows give
+top-route-11's figures where it measured them.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -65,7 +72,7 @@ estimates.
 | Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20, and both survivors proved equivalent by k-induction | `signoff --only mutants`, `make mutant-proof` | ba3d2b7 |
 | Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` | ba3d2b7 |
 | `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps | 287d7fa |
-| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 27 checks, signal pins on M5 | tile-pins-1 | 0cd9b2f |
+| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 28 checks, signal pins on M5; rebuilt unchanged from an empty build folder | top-route-11 | 129fdee |
 | Tile setup and hold, routed, SS and FF | met | setup +5.3 ps (SS), hold +5.9 ps (FF); +8.1 ps setup before recovery | tile-pins-1 | 0cd9b2f |
 | Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 | aeca662 |
 | Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 | aeca662 |
@@ -76,15 +83,15 @@ estimates.
 | Top cells | estimate 20,000, sign-off bound 60,000 | 57,854 without buffers and ties (specification, section 10.1) | top-synth-1 | 58eea94 |
 | Top global-route overflow | 0 | 0 at placement and 0 after the tree | top-route-2 | 442890d |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
-| Top detailed route | no violation, signals on M2 to M7 | 1 M6 spacing violation at tile 9's pin edge after 20 iterations and one repair round (37,807 after the first), no signal wire on M8; sign-off DRC (259 windows) and LVS pass, routing fails on that violation; top-route-8 routed clean | top-route-10 | 46705ce |
-| Top setup and hold, routed, SS and FF | met | setup -82.9 ps at SS (31 endpoints, loop cycle 2 into tiles 0 and 3), hold -5.0 ps at FF (one endpoint); -133.3 ps and -12.7 ps before the Vt ECO; flat timing -134.22 ps setup at SS | top-route-10 | 46705ce |
-| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 -82.9 ps on the routed top (-134.22 ps flat); cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-10, tile-recover-1 | 46705ce, 5c6d496 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | insertion at most 536.4 ps, core skew 81.0 ps at SS and 75.6 ps at FF (`make flat-timing`) | top-route-10 | 46705ce |
-| Port timing against the neighbours' 600 ps | met | samples setup +142.84 ps at SS, hold +113.91 ps at FF; decisions setup +402.70 ps at SS, hold +38.62 ps at FF (`make flat-timing`) | top-route-10 | 46705ce |
-| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 8.7%, RVT 81.0%, SLVT 10.3% (before: 17.2%, 54.2%, 28.6%); 219.1 to 101.9 uW in the top's cells (TT), macros 257.8 uW; setup held at -82.9 ps | top-route-10 | 46705ce |
-| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, clocks, equivalence, RTL, gate-level benches, power, IR, levels, goals); routing (one M6 spacing violation) and record (figures differ from top-route-8's) fail; slack and electrical (40 slew misses at SS, one capacitance miss) are open, all listed in `signoff/pending` | top-route-10 | 46705ce |
+| Top detailed route | no violation, signals on M2 to M7 | none after the buffer ECO's route (16,366 after its first iteration, none after 16); the flow's route left one M6 spacing violation at tile 9's M6 obstruction edge after 20 iterations and a repair round; no signal wire on M8; sign-off routing items, DRC (259 windows) and LVS pass | top-route-11 | f9b9d68 |
+| Top setup and hold, routed, SS and FF | met | setup -113.8 ps at SS (65 endpoints, loop cycle 2 into tiles 2 and 3), hold +9.7 ps at FF; -84.4 ps and -5.7 ps after the Vt ECO, before the buffer ECO; flat timing -167.54 ps setup at SS, hold +7.62 ps at FF | top-route-11 | f9b9d68 |
+| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 -113.8 ps on the routed top (-167.54 ps flat); cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-11, tile-recover-1 | f9b9d68, 5c6d496 |
+| Clock insertion and skew, flat | 600 ps, 100 ps | insertion at most 536.19 ps, core skew 81.36 ps at SS and 73.60 ps at FF (`make flat-timing`) | top-route-11 | f9b9d68 |
+| Port timing against the neighbours' 600 ps | met | samples setup +144.06 ps at SS, hold +116.12 ps at FF; decisions setup +401.96 ps at SS, hold +39.18 ps at FF (`make flat-timing`) | top-route-11 | f9b9d68 |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 8.5%, RVT 81.6%, SLVT 9.8%; 100.2 uW in the top's cells (TT) after it, macros 257.8 uW; setup not met (-113.8 ps) | top-route-11 | f9b9d68 |
+| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, clocks, equivalence, RTL, gate-level benches, power 185.57 mW, IR, levels, goals); routing fails only on a pending row with nothing left under it (removed since); slack (setup), electrical (65 slew misses at SS) and record are open, all listed in `signoff/pending` | top-route-11 | f9b9d68 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
-| Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-8 | bb1205a |
+| Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-11 | f9b9d68 |
 
 ## Tools
 
