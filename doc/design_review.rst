@@ -115,8 +115,8 @@ passing).
        478.4 ps at SS, top-route-4), and the flow's hold repair pads the
        decision outputs to the neighbours' edge (specification, section
        8.2). The port check of the flat timing script passes on the routed
-       top: decisions hold +51.23 ps at FF and samples setup +130.67 ps at
-       SS against the neighbours' 600 ps (top-route-8)
+       top: decisions hold +39.18 ps at FF and samples setup +144.06 ps at
+       SS against the neighbours' 600 ps (top-route-11)
    * - R2-2
      - medium
      - With a slow LMS step a freshly moved tap is still below the idle
@@ -226,9 +226,10 @@ passing).
      - Decided by flat timing of the routed top with the tile's SPEF. A miss
        is fixed at its cause, not by giving margin away.
      - Flat timing at SS and FF in both modes (``make flat-timing``).
-     - open: flat timing of the routed top (top-route-8) fails, setup
-       -271.95 ps at SS into tile 15's sample registers, about 110 ps worse
-       than through the tile's Liberty view, and hold -18.68 ps at FF
+     - open: flat timing of the routed top (top-route-11) fails, setup
+       -167.54 ps at SS on loop cycle 2 into tile 3's tap-index registers,
+       53.7 ps worse than through the tile's Liberty view; hold is met
+       flat (+7.62 ps at FF). top-route-8 read -271.95 ps and -18.68 ps
    * - R3-4
      - medium
      - CI used Icarus and numpy but only checked that they were there, so it

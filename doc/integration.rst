@@ -15,10 +15,11 @@ their own views are handed off as well, for flat timing and for analysis
 of the hierarchy.
 
 The tile is routed, recovered to its Vt mix and signs off on its own
-(tile-pins-1). The top is routed with no routing violation, recovered and
-streamed to GDS, and its views are written (top-route-8), but its sign-off
-run leaves setup, hold and slew misses open, so the design as a whole is
-not signed off. Top figures rest on the tile's abstract and Liberty views
+(tile-pins-1, rebuilt unchanged in top-route-11). The top is routed with
+no routing violation after its buffer ECO, recovered and streamed to GDS,
+and its views are written (top-route-11), but its sign-off run leaves
+setup and slew misses open (setup -113.8 ps at SS, 65 slew misses at SS;
+hold is met), so the design as a whole is not signed off. Top figures rest on the tile's abstract and Liberty views
 and on the SRAMs' typical-only models, so they are estimates. Figures from
 earlier runs name their run; where a figure of the routed top is needed
 and does not exist yet, the run that will supply it is named.
@@ -255,6 +256,8 @@ Top with tiles, placement            459 to 527 ps, 68 ps spread         241 to 
 parasitics, before the 5% derate
 Top with tiles, routed, with the     470.9 to 558.3 ps, 87.4 ps skew     283.5 to 360.4 ps, 77.0 ps skew    top-route-8, ECO of
 5% derate, flat                                                                                             bb1205a, flat timing
+Top with tiles, routed, with the     454.8 to 536.2 ps, 81.4 ps skew     270.1 to 343.7 ps, 73.6 ps skew    top-route-11, flat
+5% derate, flat                                                                                             timing
 ===================================  ==================================  =================================  ===================
 
 On the placed top both limits are met before the 5% derate (top-route-2).
@@ -341,28 +344,30 @@ that matches no port or reaches no register fails the check.
 The arrivals at the port registers are listed in the following table, as
 minimum, mean and maximum in ps, each midway between the register's early
 and late arrival. They come from the flat timing of the routed top of
-top-route-8, with both levels' SPEF and the 5% derate.
+top-route-11, with both levels' SPEF and the 5% derate.
 
 =====================================  =========  =======================  =======================
 Ports                                  Registers  SS                       FF
 =====================================  =========  =======================  =======================
-``sample_data``                        448        467.5 / 488.5 / 514.7    289.8 / 308.0 / 320.3
-``decision_data``, ``decision_valid``  129        520.0 / 520.8 / 522.0    326.7 / 327.8 / 328.9
+``sample_data``                        448        441.1 / 465.0 / 499.1    278.6 / 288.7 / 306.0
+``decision_data``, ``decision_valid``  129        494.8 / 496.3 / 498.0    302.6 / 304.1 / 305.9
 =====================================  =========  =======================  =======================
 
-The neighbours' registers are taken at 600 ps at SS and at 378.1 ps at FF.
-Every slack of the check is positive::
+The neighbours' registers are taken at 600 ps at SS and at 371.41 ps at
+FF (the port registers' mean arrival is 471.96 ps at SS and 292.16 ps at
+FF). Every slack of the check is positive::
 
-    SS     samples   setup      130.67 ps
-    SS     samples   hold       181.05 ps
-    SS     decisions setup      366.21 ps
-    SS     decisions hold       147.11 ps
-    FF     samples   hold       104.92 ps
-    FF     decisions hold        51.23 ps
+    SS     samples   setup      144.06 ps
+    SS     samples   hold       204.36 ps
+    SS     decisions setup      401.96 ps
+    SS     decisions hold       131.47 ps
+    FF     samples   hold       116.12 ps
+    FF     decisions hold        39.18 ps
 
 The decision outputs keep their hold against the neighbours' later edge
-through the padding of section 6.3; the flow's SDC counted the neighbours'
-edge 101.8 ps after the mean arrival at SS on this database.
+through the padding of section 6.3. top-route-8 read +130.67 ps, +181.05
+ps, +366.21 ps, +147.11 ps, +104.92 ps and +51.23 ps for the same six
+items.
 
 7.3 Tile
 --------

@@ -162,7 +162,25 @@ passes: samples setup +144.06 ps at SS, hold +116.12 ps at FF; decisions
 setup +401.96 ps at SS, hold +39.18 ps at FF. The port registers' mean
 arrival is 471.96 ps at SS and 292.16 ps at FF.
 
-5. What Is Left
+7. Hand-off Views
+=================
+
+``make handoff-tile`` (with the tile's checks) and ``make handoff-top``
+(2 min 18 s, the top's views among them) wrote both levels' GDS, LEF,
+netlists with and without supply pins, SPEF, Liberty views (the tile at
+SS, TT and FF, the top at SS and FF), mode SDCs and Vt reports to
+``build/handoff``, from this run's final databases. The top's Vt report
+gives LVT 17.4%, RVT 54.1%, SLVT 28.5% and 220.7 uW of TT leakage in the
+top's cells before recovery, and LVT 8.5%, RVT 81.6%, SLVT 9.8% and 100.2
+uW after it.
+
+The tile's Liberty view, used as integration would use it, times the top
+at -113.8 ps of setup at SS (sign-off run); flat timing with the tile's
+SPEF reads -167.54 ps on the same loop cycle, 53.7 ps worse. Hold reads
++9.72 ps through the view and +7.62 ps flat. The top's own Liberty views
+were written but not used in any timing run.
+
+8. What Is Left
 ===============
 
 Against top-route-10, the buffer ECO closed the routing violation, hold

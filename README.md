@@ -88,7 +88,7 @@ estimates.
 | Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 -113.8 ps on the routed top (-167.54 ps flat); cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-11, tile-recover-1 | f9b9d68, 5c6d496 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | insertion at most 536.19 ps, core skew 81.36 ps at SS and 73.60 ps at FF (`make flat-timing`) | top-route-11 | f9b9d68 |
 | Port timing against the neighbours' 600 ps | met | samples setup +144.06 ps at SS, hold +116.12 ps at FF; decisions setup +401.96 ps at SS, hold +39.18 ps at FF (`make flat-timing`) | top-route-11 | f9b9d68 |
-| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 8.5%, RVT 81.6%, SLVT 9.8%; 100.2 uW in the top's cells (TT) after it, macros 257.8 uW; setup not met (-113.8 ps) | top-route-11 | f9b9d68 |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 8.5%, RVT 81.6%, SLVT 9.8% (before: 17.4%, 54.1%, 28.5%); 220.7 to 100.2 uW in the top's cells (TT), macros 257.8 uW; setup not met (-113.8 ps) | top-route-11 | f9b9d68 |
 | Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, clocks, equivalence, RTL, gate-level benches, power 185.57 mW, IR, levels, goals); routing fails only on a pending row with nothing left under it (removed since); slack (setup), electrical (65 slew misses at SS) and record are open, all listed in `signoff/pending` | top-route-11 | f9b9d68 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
 | Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-11 | f9b9d68 |
