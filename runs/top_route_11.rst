@@ -128,7 +128,9 @@ picture (6 min 02 s) followed.
 - routing: every item passes; the check fails only because the pending
   row of top-route-10's M6 violation had nothing left to hold ("nothing
   fails under the pending row dfe_top:routing: remove the row"). The row
-  was removed after this run.
+  was removed after this run, and ``signoff run signoff/dfe_top.toml
+  --only routing`` (own ``--out``, 10 min 38 s) then gave ``PASS routing
+  5 of 5 items passed``.
 - slack: setup -113.8 ps at SS, 65 of 12,516 endpoints, 2.357 ns in all,
   from ``u_decision_spine/rotate_select_2[5]`` to tile 2's
   ``tap_decision[1]`` (loop cycle 2). Hold is met (+9.72 ps at FF).
@@ -186,24 +188,43 @@ were written but not used in any timing run.
 Against top-route-10, the buffer ECO closed the routing violation, hold
 and the capacitance miss, and lost 30.9 ps of setup and added 25 slew
 misses at SS. Its resizer read +40.1 ps of setup on placement estimates;
-the extracted route read -113.8 ps. Where the difference comes from was
-not measured in this run. The worst paths (rotators to tiles 2 and 3)
-kept the repeater chains of the flow's global-route repair, not the ECO's
-buffers (``wire26731`` to ``wire26733``, BUFx6f at about 47 um spacing,
-read from ``5_4_buffer.odb``), so the candidates are the detailed
-router's rip-up of untouched nets (16,366 violations after its first
-iteration, for 518 cut wires) and the recovery's swaps; neither was
-measured.
+the extracted route read -113.8 ps.
+
+After the sign-off run, both ECO databases were timed at SS with their
+own extraction and the flow's SDC (a scratch ``report_checks`` session,
+not committed): ``5_4_eco.odb`` with ``5_4_eco.spef`` reads -84.4 ps,
+and ``5_4_buffer.odb`` with the recovery's extraction of it
+(``5_5_recover.spef``, taken before the swaps) reads -117.0 ps. The loss
+is therefore the buffer ECO's, not the recovery's (which then gained 3.2
+ps). On the worst path (``rotate_select_2[5]`` to tile 2's
+``tap_decision[1]``) the ECO's new buffers ``wire37170`` and
+``wire37169`` (BUFx16f, RVT) drive nets of 43 and 36 loads (66 and 71
+fF), and the next stages take 94.9 ps and 154.8 ps; two ECO rebuffers
+(``rebuffer37432``, ``rebuffer37428``, BUFx3 and BUFx2 in LVT) add 30.1
+ps and 89.3 ps behind a 157.7 ps slew. The placement estimates under
+which the resizer chose them were far from the routed wires of these
+nets.
+
+Both databases show where loop cycle 2 goes: each bit of
+``rotate_select_2`` is broadcast to every multiplexer of its stage of a
+rotator, and that broadcast alone takes from the register's output (563
+ps) to the first multiplexer (about 1,070 ps), about 500 ps of the 1,205
+ps cycle, through eight buffer and inverter levels with 20 to 63 loads
+each. The rotator's multiplexers and the wire to the column-0 tiles then
+take the rest.
 
 Still open, with their causes as far as read:
 
-- Setup on loop cycle 2 into the column-0 tiles (2 and 3, then 0 and 1):
-  the rotators sit at the spine's middle, about 200 um of wire from those
-  tiles' pins, driven by single-stage SLVT gates (``OAI21x1``,
-  ``AOI21x1``, ``OR3x2``) into repeater chains. Steps not yet tried: a
-  lower bound of M5 or M6 for those nets (less resistance than M2 to M4),
-  larger rotator output gates, and a timing-driven ECO route that cuts
-  only the nets that it changes.
+- Setup on loop cycle 2 into the column-0 tiles (2 and 3, then 0 and 1).
+  The largest share is the broadcast of each ``rotate_select_2`` bit to
+  its rotator stage (about 500 ps). The step with the most behind it is
+  to replicate those select registers, one copy for each group of
+  multiplexers, placed beside them: copies in parallel keep the loop at
+  three register stages (``make loop-registers`` counts stages, not
+  registers), and synthesis must be kept from merging them. Smaller
+  steps: a lower bound of M5 or M6 for the rotators' long nets to the
+  tiles, and an ECO whose buffers are chosen on routed parasitics (or
+  kept off the select broadcast).
 - Slew on the coefficient and tap-decision nets into the tiles, which
   ``repair_design`` did not take under the limit in the ECO (58 pins left
   in its own reading, 252 ``RSZ-0075`` messages, "makeBufferedNet failed",
