@@ -28,7 +28,7 @@ module decision_spine
   logic [VECTOR_BITS-1:2]            history_4;
   logic [HISTORY*VECTOR_BITS-1:2]    history;
   logic [FLOAT_TAPS*OFFSET_BITS-1:0] rotate_select_1;
-  logic [FLOAT_TAPS*OFFSET_BITS-1:0] rotate_select_2;
+  logic [FLOAT_TAPS*SELECT_COPIES-1:0] rotate_select_2;
   logic [VECTOR_BITS-1:0]            rotated [FLOAT_TAPS];
 
   // First-tap chain, lane 4j+l of the tile ports is lane 4j+l of the vector
@@ -57,10 +57,22 @@ module decision_spine
   end
 
   // Rotator selects, two stages so that a tile loads its taps with the delay
-  // that was live two edges earlier
+  // that was live two edges earlier. The second stage holds select_count(L)
+  // equal copies of offset bit L of each tap, each steering one slice of
+  // its shift level, so that no register drives a whole level. Synthesis
+  // keeps the copies apart (flow/dfe_top/synth_memory.tcl).
   always_ff @(posedge clk) begin
     rotate_select_1 <= tap_offset;
-    rotate_select_2 <= rotate_select_1;
+  end
+
+  for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_select
+    for (genvar level = 0; level < OFFSET_BITS; level++) begin : gen_level
+      for (genvar k = 0; k < select_count(level); k++) begin : gen_copy
+        always_ff @(posedge clk) begin
+          rotate_select_2[t*SELECT_COPIES + select_base(level) + k] <= rotate_select_1[t*OFFSET_BITS + level];
+        end
+      end
+    end
   end
 
   // Rotators over five vectors, oldest in the low bits
@@ -69,7 +81,7 @@ module decision_spine
   for (genvar t = 0; t < FLOAT_TAPS; t++) begin : gen_rotator
     tap_rotator u_tap_rotator (
       .history (history),
-      .offset  (rotate_select_2[t*OFFSET_BITS +: OFFSET_BITS]),
+      .select  (rotate_select_2[t*SELECT_COPIES +: SELECT_COPIES]),
       .rotated (rotated[t])
     );
   end

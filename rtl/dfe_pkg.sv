@@ -36,6 +36,28 @@ package dfe_pkg;
   localparam int CORE_CHAINS    = 7;
   localparam int SCAN_CHAINS    = TILES * TILE_CHAINS + CORE_CHAINS + 1;
 
+  // Rotator select copies. Each shift level of a rotator takes its select
+  // bit from one register copy per SELECT_SLICE symbols of the level's
+  // window, so that no select register drives the whole level; level L
+  // spans LANES + 2^L - 1 symbols.
+  localparam int SELECT_SLICE   = 16;
+
+  function automatic int select_count(input int level);
+    return (LANES + (1 << level) - 1 + SELECT_SLICE - 1) / SELECT_SLICE;
+  endfunction
+
+  function automatic int select_base(input int level);
+    int base;
+    base = 0;
+    for (int l = 0; l < level; l++) base += select_count(l);
+    return base;
+  endfunction
+
+  localparam int SELECT_COPIES  = select_base(OFFSET_BITS);
+
+  // Coefficient broadcast copies, one for each tile column of four tiles
+  localparam int COEF_COPIES    = 4;
+
   // Floating-tap delay range in UI
   localparam int DELAY_MIN      = 192;
   localparam int DELAY_MAX      = 447;

@@ -46,6 +46,7 @@ module dfe_top
   localparam int TILE_CANDS    = TILE_LANES * 8;
   localparam int TILE_TAPS     = FLOAT_TAPS * TILE_LANES * 2;
   localparam int TILE_RESOLVED = (TILE_LANES + 1) * 2;
+  localparam int COLUMN_TILES  = TILES / COEF_COPIES;
 
   // Reset and configuration
   logic                              reset_top_n;
@@ -94,11 +95,11 @@ module dfe_top
   // Datapath
   logic [TILES*WINDOW_BITS-1:0]      sample_in;
   logic                              sample_valid;
-  logic [FFE_TAPS*COEF_BITS-1:0]     coef_ffe;
-  logic [COEF_BITS-1:0]              coef_first_tap;
-  logic [FLOAT_TAPS*COEF_BITS-1:0]   coef_float_weight;
-  logic [3*LEVEL_BITS-1:0]           coef_threshold;
-  logic [LEVEL_BITS-1:0]             coef_data_level;
+  logic [COEF_COPIES*FFE_TAPS*COEF_BITS-1:0]   coef_ffe;
+  logic [COEF_COPIES*COEF_BITS-1:0]            coef_first_tap;
+  logic [COEF_COPIES*FLOAT_TAPS*COEF_BITS-1:0] coef_float_weight;
+  logic [COEF_COPIES*3*LEVEL_BITS-1:0]         coef_threshold;
+  logic [COEF_COPIES*LEVEL_BITS-1:0]           coef_data_level;
   logic [TILES*TILE_CANDS-1:0]       cand_decision;
   logic [TILES*TILE_TAPS-1:0]        tap_decision;
   logic [TILES*TILE_RESOLVED-1:0]    resolved_decision;
@@ -255,7 +256,8 @@ module dfe_top
     .coef_data_level   (coef_data_level)
   );
 
-  // Tiles, instance gen_tile[j].u_tile holds lanes 4j to 4j+3
+  // Tiles, instance gen_tile[j].u_tile holds lanes 4j to 4j+3 and takes
+  // its coefficients from the copy of its tile column
   for (genvar j = 0; j < TILES; j++) begin : gen_tile
     dfe_tile u_tile (
       .clk               (clk),
@@ -264,11 +266,11 @@ module dfe_top
       .scan_in           (scan_in[TILE_CHAINS*j +: TILE_CHAINS]),
       .scan_out          (scan_out[TILE_CHAINS*j +: TILE_CHAINS]),
       .sample_in         (sample_in[WINDOW_BITS*j +: WINDOW_BITS]),
-      .coef_ffe          (coef_ffe),
-      .coef_first_tap    (coef_first_tap),
-      .coef_float_weight (coef_float_weight),
-      .coef_threshold    (coef_threshold),
-      .coef_data_level   (coef_data_level),
+      .coef_ffe          (coef_ffe[FFE_TAPS*COEF_BITS*(j / COLUMN_TILES) +: FFE_TAPS*COEF_BITS]),
+      .coef_first_tap    (coef_first_tap[COEF_BITS*(j / COLUMN_TILES) +: COEF_BITS]),
+      .coef_float_weight (coef_float_weight[FLOAT_TAPS*COEF_BITS*(j / COLUMN_TILES) +: FLOAT_TAPS*COEF_BITS]),
+      .coef_threshold    (coef_threshold[3*LEVEL_BITS*(j / COLUMN_TILES) +: 3*LEVEL_BITS]),
+      .coef_data_level   (coef_data_level[LEVEL_BITS*(j / COLUMN_TILES) +: LEVEL_BITS]),
       .tap_decision      (tap_decision[TILE_TAPS*j +: TILE_TAPS]),
       .cand_decision     (cand_decision[TILE_CANDS*j +: TILE_CANDS]),
       .resolved_decision (resolved_decision[TILE_RESOLVED*j +: TILE_RESOLVED]),

@@ -54,3 +54,43 @@ gain in area or timing. They stay, and sign-off allows them with that reason
 (``signoff/dfe_tile.toml``).
 
 No other report, review finding or failing test calls for an RTL change.
+
+3. Changes After Freeze
+=======================
+
+3.1 Rotator select copies and coefficient broadcast copies
+-----------------------------------------------------------
+
+Called for by the sign-off run of top-route-11 (commit ``f9b9d68``,
+recorded in ``runs/top_route_11.rst``):
+
+- Setup misses by 113.8 ps at SS, on 65 endpoints, all in loop cycle 2 from
+  a ``rotate_select_2`` register through its rotator to the tiles'
+  ``tap_decision`` pins. About 500 ps of the 1,205 ps cycle goes to
+  broadcasting one select bit to every multiplexer of its shift level
+  (128 to 382 select pins), through eight levels of buffers. The paths
+  from the history registers through the same rotators to the same pins
+  read +55 ps and more (``report_checks -from`` the history and decision
+  registers on the routed top with the sign-off SPEF).
+- 53 of the 66 slew misses at SS are on those select nets, and most of the
+  rest on the coefficient nets, each of which runs from one broadcast
+  register to all sixteen tiles.
+
+The change is function-equal at every port and cycle:
+
+- ``decision_spine``: the second select stage holds ``select_count(L)``
+  equal copies of offset bit L of each tap, one copy for every 16 symbols
+  of that shift level's window (4 to 12 copies a level, 50 a tap, 200 in
+  all, in place of 32 flops). ``tap_rotator`` takes the copies in place of
+  the 8-bit offset, and each multiplexer reads the copy of its slice.
+- ``coef_broadcast``: the stage is held four times, one copy for each tile
+  column, and tile j reads the copy of column j/4 (576 flops in place of
+  144).
+- ``dfe_pkg``: ``SELECT_SLICE``, ``select_count``, ``select_base``,
+  ``SELECT_COPIES`` and ``COEF_COPIES``.
+- Synthesis marks the copies keep (``flow/dfe_top/synth_memory.tcl``),
+  since opt_merge would otherwise fold each group back into one flop; the
+  hook stops synthesis if it finds other than 200 select copies.
+
+The tile is not changed. The top gains 600 flops, 55,412 logic cells
+against the 60,000 of the size check (estimate from top-route-11's 54,812).
