@@ -232,6 +232,14 @@ decision of symbol ``64 m + i - D``, which lies in vectors m-3 to m-7. The
 spine keeps five vectors of history (``decision_q`` and four older copies) and
 each rotator selects a 64-symbol window at offset ``D - 192`` (0 to 255).
 
+The offset reaches each rotator through two register stages. The second
+stage holds equal copies of each offset bit, one for every 16 symbols of
+that bit's shift level (4 to 12 copies a level, 50 a rotator), and each
+multiplexer reads the copy of its slice, so that no select register drives a
+whole level. The coefficient broadcast stage is held once for each tile
+column in the same way, and the four tiles of column c read copy c. The
+copies are equal at every edge, so neither changes what is seen at a port.
+
 4.3 Valid chains
 ----------------
 

@@ -137,10 +137,15 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Ten extra passes of the global router; after the tree the route needed
-# more than three to clear. Congestion left after them is reported and
-# written to the database, and the route is judged before detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 1 -allow_congestion -verbose
+# Thirty extra passes of the global router. After the tree the route
+# needed more than three to clear; top-route-11 cleared its last 4
+# overflows in pass 10 of 10, and top-route-12 held 4 (two gcells on the
+# west edges of tiles 6 and 10) from pass 8 to pass 10, where the stock
+# incremental reroute after power recovery stops the stage on any overflow
+# (GRT-0116). Passes at that tail take seconds. Congestion left after them
+# is reported and written to the database, and the route is judged before
+# detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 1 -allow_congestion -verbose
 
 # The stock repair between global and detailed routing is skipped: its
 # incremental reroute stops the stage on any overflow (GRT-0232, GRT-0116)
