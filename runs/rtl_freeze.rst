@@ -2,9 +2,9 @@
 RTL Freeze
 ==========
 
-The RTL is frozen at commit ``2575b6443514e257c46dbf9f24dea52f0cb5fabd``
-("Set FFE_TAPS to 8, the size nearest the tile estimate"), the last commit
-that changed ``rtl/``. From this freeze on, an RTL change needs a reason from
+The RTL was frozen at commit ``2575b6443514e257c46dbf9f24dea52f0cb5fabd``
+("Set FFE_TAPS to 8, the size nearest the tile estimate"). The one change
+since, at commit ``33f0178``, is recorded in section 3. From this freeze on, an RTL change needs a reason from
 a report, a review finding or a failing test, and is recorded here with the
 line that calls for it.
 
@@ -92,5 +92,14 @@ The change is function-equal at every port and cycle:
   since opt_merge would otherwise fold each group back into one flop; the
   hook stops synthesis if it finds other than 200 select copies.
 
-The tile is not changed. The top gains 600 flops, 55,412 logic cells
-against the 60,000 of the size check (estimate from top-route-11's 54,812).
+The tile is not changed: its views and sign-off figures came out equal in
+top-route-12. The top gains 600 flops (4,584 registers); the size check
+of top-route-12's sign-off run counts 53,648 logic cells against its
+60,000 (54,812 in top-route-11). The top's bench, coverage and mutants
+under ``signoff`` gave the same results as before the change (16 of 16
+bench items, lines 100%, branches 99.4%, mutants 30 of 30 and 18 of 20
+control, with the same two survivors).
+
+The sources after the change hash as follows (same command, 28 files)::
+
+    28076a17deb5008946bb599cec9d19c439c47b67aea8dddccd9659ef667cf033

@@ -229,6 +229,52 @@ foreach violation $violations {
 }
 puts "eco_buffer: [llength $steering] routing violations blocked for the route, $cut wires cut in all"
 
+# Macro edges. The tile's abstract leaves a strip of 37 nm (west) and 127 nm
+# (east) between its M1 to M6 obstruction and its outline, and the global
+# router counts the gcell across each edge as partly open, so the detailed
+# route put via stacks and M6 wires in or beside that strip and shorted or
+# spaced them against the obstruction (top-route-12: 7 violations after the
+# flow's route at the west edges of tiles 6 and 14 and the east edge of
+# tile 10; the same nets again after the buffer ECO with only their boxes
+# blocked). For the rerouted nets, M2 to M6 are blocked along the west and
+# east edge of every instance of the masters in BUFFER_EDGE_MASTERS (the
+# SRAMs, whose pins lie along their west edge, are not among them),
+# BUFFER_EDGE_BAND um to each side of the outline. The tile's signal pins
+# lie in its first 0.2 um from the spine-facing edge, from 0.024 um of its
+# west edge to 0.138 um of its east edge, and its supply pins in its last
+# 1.057 um, so the blockages leave 1.2 um free at both ends of the
+# instance. They come out with the others.
+set band [expr {[info exists ::env(BUFFER_EDGE_BAND)] ? double($::env(BUFFER_EDGE_BAND)) : 0.0}]
+set edges 0
+if {$band > 0} {
+  set edge_layers {}
+  foreach name {M2 M3 M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco_buffer: layer $name for the edge blockages not found"
+    }
+    lappend edge_layers $layer
+  }
+  set band_dbu [ord::microns_to_dbu $band]
+  set end_dbu  [ord::microns_to_dbu 1.2]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BUFFER_EDGE_MASTERS)} continue
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach layer $edge_layers {
+        lappend steering [odb::dbObstruction_create $block $layer \
+          [expr {$x - $band_dbu}] [expr {[$box yMin] + $end_dbu}] \
+          [expr {$x + $band_dbu}] [expr {[$box yMax] - $end_dbu}]]
+      }
+      incr edges
+    }
+  }
+  if {!$edges} {
+    error "eco_buffer: no instance of $::env(BUFFER_EDGE_MASTERS) for the edge blockages"
+  }
+  puts "eco_buffer: $edges macro edges blocked on M2 to M6, $band um each side"
+}
+
 global_route -end_incremental
 
 # Same router settings as the flow's detailed route

@@ -211,14 +211,24 @@ export RECOVER_STEPS        = 80 50 35 25 15
 
 # Buffer ECO on the routed top after the Vt ECO (flow/common/eco_buffer.tcl):
 # setup margin at SS and hold margin at FF in ps, slew and capacitance
-# margin in percent of the limits, and the detailed-route iterations. On a
-# trial on the closed tile (tile-eco-trial-2) the resizer's setup read
-# about 18 ps better than the extracted route afterwards, since the nets
-# that it makes have no parasitics until the next extraction. On the top,
-# flat timing also read the worst tile-input path 51 ps worse than the
-# tile's Liberty view did (top-route-10, at 0.50 ns of input slew), so the
-# setup margin allows for both.
-export BUFFER_SETUP_MARGIN     = 40
+# margin in percent of the limits, and the detailed-route iterations.
+# The ECO only mends what the Vt ECO leaves: it repairs setup only below 0
+# and slew and capacitance only over the limits. Twice a wider ECO lost
+# more setup in its own route than its resizer gained on placement
+# estimates: top-route-11 (margins 40 ps and 20%) went from -84.4 to -117.0
+# ps, and top-route-12 from +5.7 to -130.9 ps, where repair_design had
+# buffered 213 nets at a 20% slew margin, among them a loop-cycle-1 net
+# from tile 9, whose reroute put 50.7 fF and 418 ps of slew on the tile's
+# output pin.
+export BUFFER_SETUP_MARGIN     = 0
 export BUFFER_HOLD_MARGIN      = 10
-export BUFFER_SLEW_MARGIN      = 20
+export BUFFER_SLEW_MARGIN      = 0
 export BUFFER_ROUTE_ITERATIONS = 20
+
+# Tile edges blocked on M2 to M6 for the buffer ECO's route, 0.3 um to each
+# side of each tile's west and east outline (flow/common/eco_buffer.tcl):
+# top-route-12's route left shorts and spacing violations at the tile
+# edges, and the same nets came back there when only their boxes were
+# blocked.
+export BUFFER_EDGE_BAND        = 0.3
+export BUFFER_EDGE_MASTERS     = dfe_tile
