@@ -225,10 +225,14 @@ export BUFFER_HOLD_MARGIN      = 10
 export BUFFER_SLEW_MARGIN      = 0
 export BUFFER_ROUTE_ITERATIONS = 20
 
-# Tile edges blocked on M2 to M6 for the buffer ECO's route, 0.3 um to each
-# side of each tile's west and east outline (flow/common/eco_buffer.tcl):
-# top-route-12's route left shorts and spacing violations at the tile
-# edges, and the same nets came back there when only their boxes were
-# blocked.
-export BUFFER_EDGE_BAND        = 0.3
+# Tile edges blocked on M2 to M6 for the buffer ECO's route
+# (flow/common/eco_buffer.tcl), in um to each side of each tile's west and
+# east outline; 0 blocks none. top-route-12's route left shorts and
+# spacing violations at the tile edges, and the same nets came back there
+# when only their boxes were blocked. A band of 0.3 um was tried there and
+# stopped: every wire that the route had already laid in the band became a
+# violation for the ECO's router (3,566 after its first iteration, 936,
+# 876, 726 and 674 after the next four, at about 5 minutes each, against
+# 12,912, 1,011, 655, 58 and 38 without the band).
+export BUFFER_EDGE_BAND        = 0
 export BUFFER_EDGE_MASTERS     = dfe_tile
