@@ -204,3 +204,33 @@ With one buffer ECO run, the top's stages add up to 2 h 46 min 34 s from
 synthesis to its GDS, and the whole, tile first, to about 3 h 35 min to
 the end of the project checks, within the five hours asked of ``make signoff``. The
 route repair round again gained nothing (one violation before and after).
+
+8. Top After the RTL Change (top-route-12)
+==========================================
+
+top-route-12 built the top from an empty top folder after the RTL change
+of commit 33f0178, from the flow's own time files and the run logs. The
+tile's rebuild is left out: a first start was stopped after its clock
+tree and the second reused those stages.
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Top synthesis                          8        2 min 09 s
+Top floorplan                          8        2 min 05 s
+Top placement                          8        8 min 36 s
+Top clock tree and repair              8        6 min 57 s
+Top global route (30 passes), repair,  14       1 h 23 min 58 s
+detailed route (20 iterations)
+Top route repair (one round)           14       22 min 03 s
+Top Vt ECO                             8        4 min 00 s
+Top buffer ECO (run 1)                 14       36 min 28 s
+Top Vt recovery                        8        4 min 37 s
+Top final report, GDS and picture      8        5 min 58 s
+Top's sign-off run (beside run 2)      own      28 min 12 s
+=====================================  =======  ==========
+
+The global route's 30 passes and the longer detailed route (7 violations
+left after 20 iterations) took 16 minutes more than in top-route-11, and
+the route repair round again gained nothing (7 violations before and
+after). The buffer ECO's runs 2 and 3 are in ``runs/top_route_12.rst``.
