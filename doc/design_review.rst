@@ -115,8 +115,8 @@ passing).
        478.4 ps at SS, top-route-4), and the flow's hold repair pads the
        decision outputs to the neighbours' edge (specification, section
        8.2). The port check of the flat timing script passes on the routed
-       top: decisions hold +39.18 ps at FF and samples setup +144.06 ps at
-       SS against the neighbours' 600 ps (top-route-11)
+       top: decisions hold +63.19 ps at FF and samples setup +155.65 ps at
+       SS against the neighbours' 600 ps (top-route-12)
    * - R2-2
      - medium
      - With a slow LMS step a freshly moved tap is still below the idle
@@ -217,7 +217,9 @@ passing).
        placement parasitics, before derate (top-route-2); flat on the
        routed top with the derate, insertion at most 558.3 ps and skew
        87.4 ps at SS after the ECO of commit bb1205a (128.6 ps before it,
-       top-route-8)
+       top-route-8); 536.19 ps and 81.36 ps in top-route-11; missed in
+       top-route-12 (627.71 ps and 163.16 ps at SS, tile 11's clock
+       behind a column-2 trunk buffer driving 81.8 fF)
    * - R3-3
      - medium
      - The recovered tile keeps +4.6 ps of setup, three tile input registers
@@ -226,10 +228,12 @@ passing).
      - Decided by flat timing of the routed top with the tile's SPEF. A miss
        is fixed at its cause, not by giving margin away.
      - Flat timing at SS and FF in both modes (``make flat-timing``).
-     - open: flat timing of the routed top (top-route-11) fails, setup
-       -167.54 ps at SS on loop cycle 2 into tile 3's tap-index registers,
-       53.7 ps worse than through the tile's Liberty view; hold is met
-       flat (+7.62 ps at FF). top-route-8 read -271.95 ps and -18.68 ps
+     - open: flat timing of the routed top (top-route-12) fails, setup
+       -34.27 ps at SS on loop cycle 2 into tile 3's tap-index registers
+       (+5.0 ps through the tile's Liberty view) and hold -10.96 ps at FF
+       into tile 11's chain input, with tile 11's clock late (insertion
+       627.71 ps, skew 163.16 ps at SS). top-route-11 read -167.54 ps of
+       setup and met hold, insertion and skew
    * - R3-4
      - medium
      - CI used Icarus and numpy but only checked that they were there, so it

@@ -287,6 +287,22 @@ Figures at placement use placement parasitics and an ideal clock.
      - 0 after the ECO route; sign-off routing items, DRC and LVS pass
      - 65 slew misses at SS, no capacitance miss; 185.6 mW
      - ``top_route_11.rst``
+   * - top-route-12
+     - both
+     - top from an empty top folder after the select and coefficient
+       copies (RTL 33f0178; tile rebuilt to byte-equal views, SIGNOFF
+       PASS); 30 global-route passes; buffer ECO run 1 (-130.9 ps,
+       sign-off FAIL), run 2 (tile-edge band, stopped), run 3 (mends only
+       the Vt ECO's misses); sign-off run, project checks and hand-off
+       views on run 3
+     - +5.0 (SS, sign-off); flat -34.27
+     - 0 (no endpoint misses)
+     - -2.4 (FF, one scan input of tile 11); flat -10.96
+     - 0
+     - 7 router violations at tile edges; DRC on the GDS and LVS pass
+     - 7 slew misses at SS, no capacitance miss; 187.4 mW; flat
+       insertion 627.71 ps and skew 163.16 ps
+     - ``top_route_12.rst``
    * - tile-eco-trial-1
      - ``dfe_tile``
      - trial on a copy of the routed tile: 1,212 hold buffers placed and

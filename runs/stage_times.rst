@@ -233,4 +233,24 @@ Top's sign-off run (beside run 2)      own      28 min 12 s
 The global route's 30 passes and the longer detailed route (7 violations
 left after 20 iterations) took 16 minutes more than in top-route-11, and
 the route repair round again gained nothing (7 violations before and
-after). The buffer ECO's runs 2 and 3 are in ``runs/top_route_12.rst``.
+after). Run 3 of the buffer ECO, which the sign-off run judged, took
+these times, alone on the machine:
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Top Vt ECO (again, same figures)       8        4 min 15 s
+Top buffer ECO (run 3)                 14       34 min 46 s
+Top Vt recovery                        8        5 min 15 s
+Top final report, GDS and picture      8        6 min 21 s
+Top's sign-off run                     own      23 min 55 s
+Flat timing, four checks and ir-sum    3 jobs   4 min 01 s
+=====================================  =======  ==========
+
+With one buffer ECO run (run 3), the top's stages add up to 2 h 56 min
+from synthesis to its GDS, and with the tile (about 21.5 minutes to its
+views in top-route-11) and both sign-off runs and checks to about 3 h 50
+min, within the five hours asked of ``make signoff``. Run 2's first start
+was killed for memory (28.5 GB resident) while a sign-off run ran beside
+it: the buffer ECO's route and a top sign-off run do not fit in 48 GB
+together.

@@ -166,3 +166,96 @@ the same three nets, each moved along its tile edge: ``net30436`` at tile
 6's west edge (M6 short) and ``net35154`` in tile 10's east strip (M6
 spacing). Blocking each violation's box moves the wire along the edge,
 not off it.
+
+The stage took 34 min 46 s at 14 threads. The recovery (5 min 15 s)
+read setup +5.80 ps at SS and hold -0.11 ps at FF on its extraction of
+the ECO's route, with 7 pins over a limit, and left +5.01 ps and -0.11
+ps, LVT 9.8%, RVT 83.4% and SLVT 6.8% (before: 18.9%, 54.9%, 26.3%), and
+68.6 uW of TT leakage in the top's cells (192.5 uW before; macros 257.8
+uW). The final stage with its GDS and picture took 6 min 21 s.
+
+.. image:: pictures/dfe_top_route12.png
+
+7. Sign-off Run
+===============
+
+``signoff run signoff/dfe_top.toml`` on run 3's final database took 23
+min 55 s, alone on the machine::
+
+    SIGNOFF FAIL dfe_top (not signed off): 26 passed; failed: routing;
+    open: slack, electrical, record; not applicable: frozen, antenna,
+    rebuilt, faults
+    figures: synth_cells=58205 ... cell_area_um2=9580.3
+    wire_length_um=1.2195e+06 power_mw=187.43 ... setup_slack_ns=0.005008
+    hold_slack_ns=-0.002373 timed_endpoints=27908 ...
+
+- slack: setup is met at SS in both modes (+5.0 ps). Hold misses by 2.4
+  ps at FF in both modes on one path, ``scan_in[47]`` through three hold
+  buffers and the input buffer to tile 11's ``scan_in[3]``.
+- routing: the 7 router violations of section 5. The row was added to
+  ``signoff/pending`` after the run; DRC on the GDS passes.
+- electrical: 7 pins over the 0.32 ns slew limit at SS, 6 at TT and FF:
+  the output ports ``scan_out[32]`` to ``scan_out[35]`` and
+  ``scan_out[17]`` (tiles 8 and 4 drive them across the die to the south
+  edge with no repeater; worst 0.480 ns), the register bank's
+  ``wire24851`` (0.360 ns) and the clock buffer ``core_tile_11`` (0.3213
+  ns). No capacitance miss.
+- record: cell area, power, setup, synthesized cells, timed endpoints and
+  wire length against top-route-8's record.
+- DRC, LVS, equivalence with the select and coefficient copies, RTL,
+  gate-level benches (24 items), clocks, power (187.43 mW), IR (VDD
+  0.668%, VSS 0.687%), levels and goals pass; size counts 53,648 logic
+  cells and 4,584 registers.
+
+8. Project Checks
+=================
+
+``make -k -j3 flat-timing loop-registers vt-mix-top channels
+scan-flush-top`` and ``make ir-sum`` took 4 min 01 s::
+
+    PASS loop_registers: 3 register stages on the floating-tap loop (2 in dfe_tile, 1 in dfe_top)
+    PASS channels: widest column channel 11.982 um, widest row channel 12.000 um, spine 63.872 um, outline 5.1% from square
+    PASS vt_mix: LVT 9.8%, RVT 83.4%, SLVT 6.8%, SLVT at most 35.0%, RVT at least 30.0%
+    PASS scan_flush: 72 chains of dfe_top shift intact
+    FAIL flat_timing: setup SS -34.27 ps, hold FF -10.96 ps, core insertion 627.71 ps at SS over 600, core skew 163.16 ps at SS over 100, core skew 136.77 ps at FF over 100
+    PASS ir_sum: VDD 0.944%, VSS 0.975%, each at most 3.0%
+
+Flat setup misses on loop cycle 2 from select copies into the tap-index
+registers of tiles 3 and 0 (worst ``rotate_select_2[25]`` to tile 3's
+``lane[3].tap_index[1]``, -34.27 ps, against +5.0 ps through the tile's
+Liberty view: the same gap of about 40 to 54 ps as in top-route-10 and
+-11). Flat hold misses on the same scan input as sign-off, into tile 11's
+chain (-10.96 ps). The latest register is in tile 11, whose clock comes
+late: in a scratch ``report_checks`` session on the final database with
+the sign-off SPEF, the trunk buffer of tile column 2
+(``core_trunk_column_2``) drives 81.8 fF (the column-0 trunk drove 32.6
+fF in top-route-11), and ``core_tile_11`` takes 137 ps at FF behind a
+0.32 ns input slew, against 54 ps at SS for ``core_tile_10``. Column 2's
+channel is where the tile-edge violations lie (tile 10's east edge at x
+= 242.1 um, tile 14's west edge at 254.2 um); that the trunk's wire was
+lengthened by the reroutes there was not confirmed.
+
+The port check against the neighbours' registers at 600 ps passes:
+samples setup +155.65 ps at SS and hold +112.29 ps at FF, decisions
+setup +355.46 ps at SS and hold +63.19 ps at FF; the port registers'
+mean arrival is 474.06 ps at SS and 298.31 ps at FF.
+
+``make handoff-top`` then wrote the top's hand-off views from this run's
+final database to ``build/handoff/dfe_top``.
+
+9. What Is Left
+===============
+
+- The tile-edge violations: the flow's route, its repair round and every
+  buffer-ECO route put the same three nets against the tiles'
+  obstructions. The next step is to block the 37 nm and 127 nm strips
+  between each tile's obstruction and its outline on M2 to M6 from the
+  floorplan on, so that neither router counts them, and to read why
+  ``net30436`` runs by the column channel rather than over tile 14 on M7.
+- Tile 11's late clock (flat insertion and skew) and the hold miss into
+  its chain input, which follow it; the column-2 trunk's wire is to be
+  read in the route before and after the ECO.
+- Flat setup on loop cycle 2, about 40 ps worse than through the tile's
+  view.
+- The scan outputs of tiles 8 and 4, which need a repeater on their way
+  to the south edge.
