@@ -15,11 +15,12 @@ their own views are handed off as well, for flat timing and for analysis
 of the hierarchy.
 
 The tile is routed, recovered to its Vt mix and signs off on its own
-(tile-pins-1, rebuilt unchanged in top-route-11). The top is routed with
-no routing violation after its buffer ECO, recovered and streamed to GDS,
-and its views are written (top-route-11), but its sign-off run leaves
-setup and slew misses open (setup -113.8 ps at SS, 65 slew misses at SS;
-hold is met), so the design as a whole is not signed off. Top figures rest on the tile's abstract and Liberty views
+(tile-pins-1, rebuilt unchanged in top-route-12). The top is routed,
+recovered and streamed to GDS, and its views are written (top-route-12),
+but its sign-off run leaves items open: hold -2.4 ps at FF on one scan
+input, 7 slew misses at SS and 7 router violations at tile edges (setup is
+met, +5.0 ps at SS), and its flat timing misses the clock insertion and
+skew limits at tile 11, so the design as a whole is not signed off. Top figures rest on the tile's abstract and Liberty views
 and on the SRAMs' typical-only models, so they are estimates. Figures from
 earlier runs name their run; where a figure of the routed top is needed
 and does not exist yet, the run that will supply it is named.
@@ -258,6 +259,8 @@ Top with tiles, routed, with the     470.9 to 558.3 ps, 87.4 ps skew     283.5 t
 5% derate, flat                                                                                             bb1205a, flat timing
 Top with tiles, routed, with the     454.8 to 536.2 ps, 81.4 ps skew     270.1 to 343.7 ps, 73.6 ps skew    top-route-11, flat
 5% derate, flat                                                                                             timing
+Top with tiles, routed, with the     464.5 to 627.7 ps, 163.2 ps skew    285.1 to 421.8 ps, 136.8 ps skew   top-route-12, flat
+5% derate, flat (limits missed)                                                                             timing
 ===================================  ==================================  =================================  ===================
 
 On the placed top both limits are met before the 5% derate (top-route-2).
@@ -344,25 +347,27 @@ that matches no port or reaches no register fails the check.
 The arrivals at the port registers are listed in the following table, as
 minimum, mean and maximum in ps, each midway between the register's early
 and late arrival. They come from the flat timing of the routed top of
-top-route-11, with both levels' SPEF and the 5% derate.
+top-route-12, with both levels' SPEF and the 5% derate.
 
 =====================================  =========  =======================  =======================
 Ports                                  Registers  SS                       FF
 =====================================  =========  =======================  =======================
-``sample_data``                        448        441.1 / 465.0 / 499.1    278.6 / 288.7 / 306.0
-``decision_data``, ``decision_valid``  129        494.8 / 496.3 / 498.0    302.6 / 304.1 / 305.9
+``sample_data``                        448        451.4 / 468.6 / 495.4    277.2 / 292.8 / 317.6
+``decision_data``, ``decision_valid``  129        491.7 / 493.0 / 494.3    316.3 / 317.3 / 318.4
 =====================================  =========  =======================  =======================
 
-The neighbours' registers are taken at 600 ps at SS and at 371.41 ps at
-FF (the port registers' mean arrival is 471.96 ps at SS and 292.16 ps at
+The neighbours' registers are taken at 600 ps at SS and at 377.56 ps at
+FF (the port registers' mean arrival is 474.06 ps at SS and 298.31 ps at
 FF). Every slack of the check is positive::
 
-    SS     samples   setup      144.06 ps
-    SS     samples   hold       204.36 ps
-    SS     decisions setup      401.96 ps
-    SS     decisions hold       131.47 ps
-    FF     samples   hold       116.12 ps
-    FF     decisions hold        39.18 ps
+    SS     samples   setup      155.65 ps
+    SS     samples   hold       179.16 ps
+    SS     decisions setup      355.46 ps
+    SS     decisions hold       172.05 ps
+    FF     samples   hold       112.29 ps
+    FF     decisions hold        63.19 ps
+
+top-route-11 read 144.06, 204.36, 401.96, 131.47, 116.12 and 39.18 ps.
 
 The decision outputs keep their hold against the neighbours' later edge
 through the padding of section 6.3. top-route-8 read +130.67 ps, +181.05

@@ -145,7 +145,7 @@ with its repair, its detailed route the stage with fill.
 =====================================  =======  ==========
 Stage                                  Threads  Wall time
 =====================================  =======  ==========
-Tile to its views (``make tile-views``)  8      21 min
+Tile to its views, make tile-views     8        21 min
 Tile's sign-off run                    own      2 min 53 s
 Top synthesis                          8        2 min 14 s
 Top floorplan                          8        1 min 58 s
