@@ -35,8 +35,14 @@ wires and the tile's obstruction, at the west edges of tiles 6 and 14 and
 the 127 nm strip on tile 10's east edge), which the router's reroutes move
 along the edge but not off it. DRC on the GDS, LVS, equivalence with the
 select and coefficient copies, the gate-level benches, clocks, power and
-IR pass. The design as a whole is therefore **not signed off**, and no
-release is tagged.
+IR pass. The project's flat timing (`make flat-timing`) misses setup by
+34.27 ps at SS on loop cycle 2 into tiles 3 and 0, hold by 10.96 ps at
+FF on the same scan input into tile 11, and the insertion (627.71 ps) and
+skew (163.16 ps) limits at tile 11's registers, whose clock comes behind
+a column-2 trunk buffer driving 81.8 fF;
+its port check against the neighbours' 600 ps passes. The record of
+sign-off figures is not rewritten until a run decides. The design as a
+whole is therefore **not signed off**, and no release is tagged.
 
 The buffer ECO stage on the routed top (`flow/common/eco_buffer.tcl`)
 now mends only what the Vt ECO leaves: run at the margins of
