@@ -90,7 +90,11 @@ The change is function-equal at every port and cycle:
   ``SELECT_COPIES`` and ``COEF_COPIES``.
 - Synthesis marks the copies keep (``flow/dfe_top/synth_memory.tcl``),
   since opt_merge would otherwise fold each group back into one flop; the
-  hook stops synthesis if it finds other than 200 select copies.
+  hook stops synthesis if it finds other than 200 select copies. It was
+  seen to stop once: its first form named the module ``decision_spine``,
+  which the front end calls ``decision_spine$dfe_top.u_decision_spine``,
+  and the selection found 0 flops. A plain Yosys run of the spine gave 33
+  flops without the attribute and 201 with it.
 
 The tile is not changed: its views and sign-off figures came out equal in
 top-route-12. The top gains 600 flops (4,584 registers); the size check
