@@ -164,14 +164,14 @@ k of ``FFE_TAPS`` or more is not in the map.
 The slave changes state only at axi edges. A write handshake needs
 ``s_axi_awvalid`` and ``s_axi_wvalid`` together. The registered rules are:
 
-- ``awready`` and ``wready`` (one register) rise at the edge after which
-  ``awvalid``, ``wvalid`` are both 1, ``awready`` is 0 and ``bvalid`` is 0; they
+- ``awready`` and ``wready`` (one register) rise at an axi edge that samples
+  ``awvalid`` and ``wvalid`` at 1 while ``awready`` and ``bvalid`` are 0, and
   are 1 for one cycle.
 - The write handshake is at the edge at which ``awready``, ``awvalid`` and
   ``wvalid`` are 1. ``bvalid`` rises there with the response, and falls at the
   edge at which ``bvalid`` and ``bready`` are 1.
-- ``arready`` rises at the edge after which ``arvalid`` is 1, ``arready`` is 0
-  and ``rvalid`` is 0, for one cycle.
+- ``arready`` rises at an axi edge that samples ``arvalid`` at 1 while
+  ``arready`` and ``rvalid`` are 0, and is 1 for one cycle.
 - The read handshake is at the edge at which ``arready`` and ``arvalid`` are 1.
   ``rvalid``, ``rdata`` and ``rresp`` are loaded there, and ``rvalid`` falls at
   the edge at which ``rvalid`` and ``rready`` are 1.
@@ -227,4 +227,5 @@ Reset                  Cleared                                           Left al
 
 A write accepted with OKAY to a core register is applied at the next
 boundary unless a core reset intervenes, and then the reset loads its start
-value, which the write has set. A write answered with SLVERR changes nothing.
+value, which the write has set unless an AXI reset has since returned it to
+its default. A write answered with SLVERR changes nothing.

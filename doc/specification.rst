@@ -83,7 +83,10 @@ block counter, the decision history, ``decision_q`` and the valid chains, and
 drives ``decision_valid`` and ``decision_data`` to 0. It does not touch the
 ``axi`` domain. The datapath registers (``sample_q`` and its delayed copy, the
 FFE stages, the coefficient copies and the rotator selects) have no reset; the
-valid chains mask them until they hold data from after the reset.
+valid chains mask them until they hold data from after the reset. A reset
+of one cycle (U = R+1) leaves the decisions of the vector captured at R-2 in
+the history, because they reach ``decision_q`` at R+3, after its last reset
+edge.
 
 The core-in-reset flag is the OR of the three stages being low:
 ``core_in_reset = !reset_south_n | !reset_top_n | !reset_tile_copy_n``, taken
@@ -311,7 +314,8 @@ At each boundary, for each weight, the first applicable rule holds:
 4. The weight keeps its value.
 
 For each floating delay, a pending software write wins over a search move of
-the same tap.
+the same tap. Every configuration value that a boundary uses is the one held
+before that edge.
 
 5.4 Discard after a delay change
 --------------------------------
@@ -347,7 +351,8 @@ the live values follow the start values at every top reset edge.
 A search starts at a block boundary b0, either the first boundary at or after
 edge E+2 for a ``SEARCH_CTRL`` start written at axi edge E, or the boundary at
 which the previous search ends while ``CTRL.search_auto`` is 1. A start that
-reaches the core (edge E+1) while a search is busy is ignored. A start that
+reaches the core (edge E+1) while busy, as held before that edge, is 1 is
+ignored, also at the end boundary. A start that
 is taken sets busy at edge E+1, and busy stays 1 until the end boundary, where
 it falls unless the next search starts there. The search
 captures the decisions and error signs of the 256 vectors captured at edges
@@ -379,8 +384,8 @@ delays just before the end boundary. This keeps a freshly moved tap, whose
 weight starts at 0, from being moved again onto its own reflection.
 
 At the end boundary the move goes to the lowest-numbered eligible tap. A tap
-is eligible when the magnitude of its weight code, just before the boundary,
-is below ``IDLE_THRESHOLD``, its hold counter is 0, and no software delay
+is eligible when, just before the boundary, the magnitude of its weight code
+is below ``IDLE_THRESHOLD`` and its hold counter is 0, and no software delay
 write to it is applied at this boundary. The moved tap takes delay
 ``192 + o``, weight 0, a full hold counter and a discard window (section 5).
 With no eligible tap the result is stored and no tap moves.
