@@ -76,19 +76,41 @@ set_output_delay {*}$core_outside -min 0   [get_ports {decision_data[*] decision
 # core: scan chains 0 to 70
 # ----------------------------------------------------------------------------
 
-# The scan ports are static while scan_en is low. They get 600 ps, so
+# The scan ports are static while scan_en is low, and are timed here only so
 # that no path through them is left unconstrained.
-set core_scan_in  {}
-set core_scan_out {}
-for {set chain 0} {$chain <= 70} {incr chain} {
-  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+#
+# Chains 0 to 63 run from their ports through the top's wire to a tile's
+# scan pins. The tile keeps half the core cycle for its part of the path,
+# uncertainty included (602.35 ps, in the tile's functional constraints),
+# so the outside delay and the top's wire share the other 602.35 ps: the
+# outside gets 300 ps and the top's wire up to 302.35 ps, in both
+# directions. The longest such wire runs about 300 um from the south edge
+# to a north-row tile.
+#
+# Chains 64 to 70 stay inside the top and get 600 ps outside.
+set tile_scan_in  {}
+set tile_scan_out {}
+for {set chain 0} {$chain <= 63} {incr chain} {
+  lappend tile_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend tile_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$core_outside -max 600 $core_scan_in
-set_input_delay  {*}$core_outside -min 0   $core_scan_in
-set_output_delay {*}$core_outside -max 600 $core_scan_out
-set_output_delay {*}$core_outside -min 0   $core_scan_out
+set_input_delay  {*}$core_outside -max 300 $tile_scan_in
+set_input_delay  {*}$core_outside -min 0   $tile_scan_in
+set_output_delay {*}$core_outside -max 300 $tile_scan_out
+set_output_delay {*}$core_outside -min 0   $tile_scan_out
+
+set top_scan_in  {}
+set top_scan_out {}
+for {set chain 64} {$chain <= 70} {incr chain} {
+  lappend top_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend top_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set_input_delay  {*}$core_outside -max 600 $top_scan_in
+set_input_delay  {*}$core_outside -min 0   $top_scan_in
+set_output_delay {*}$core_outside -max 600 $top_scan_out
+set_output_delay {*}$core_outside -min 0   $top_scan_out
 
 # ----------------------------------------------------------------------------
 # axi: AXI4-Lite slave

@@ -309,7 +309,8 @@ Ports                                  Clock  Mode ``func``      Mode ``shift`` 
 ``rst_n``                              core   input 600 ps       input 4,000 ps      from the lane's reset control
 AXI4-Lite inputs, ``s_axi_aresetn``    axi    input 1,200 ps     input 4,000 ps
 AXI4-Lite outputs                      axi    output 1,200 ps    output 4,000 ps
-``scan_in``, ``scan_out`` 0 to 70      core   600 ps each way    4,000 ps each way   static in mode ``func``
+``scan_in``, ``scan_out`` 0 to 63      core   300 ps each way    4,000 ps each way   static in mode ``func``; section 7.3
+``scan_in``, ``scan_out`` 64 to 70     core   600 ps each way    4,000 ps each way   static in mode ``func``
 ``scan_in[71]``, ``scan_out[71]``      axi    600 ps each way    4,000 ps each way   static in mode ``func``
 ``scan_en``                            none   held at 0          held at 1           not timed (section 9)
 =====================================  =====  =================  ==================  =================================
@@ -381,8 +382,14 @@ The tile's ports are joined inside the top, and its budgets split the core
 cycle between the levels. Every tile data port is registered next to its
 pin, so the tile keeps 180 ps for the pin buffer, the wire to the register
 and its setup or clock-to-output, uncertainty included, and the top gets the
-remaining 1,024.7 ps. Scan ports get half the cycle each way, and ``rst_n``
-takes the top's share like the data inputs. Each delay counts from the mean
+remaining 1,024.7 ps. Scan ports get half the cycle each way (602.35 ps in
+mode ``func``, 5,000 ps in mode ``shift``), and ``rst_n`` takes the top's
+share like the data inputs. The top splits its half of each scan path of
+chains 0 to 63 between its outside delay and its own wire: in mode
+``func`` 300 ps outside and up to 302.35 ps of wire, in mode ``shift``
+4,000 ps outside and up to 1,000 ps of wire, so that the tile's part, the
+top's wire and the outside delay add up to the cycle less its 36 ps of
+uncertainty. Each delay counts from the mean
 clock arrival at the tile's registers. The edge at which each port is
 driven or registered is given in the Interface Specification, section 2.
 The routed tile meets setup by +4.6 ps at SS and hold by +2.1 ps at FF

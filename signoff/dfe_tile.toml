@@ -15,8 +15,9 @@ name = "shift"
 sdc = ["constraints/dfe_tile_shift.sdc"]
 
 # Tile port budgets from the top's pipeline, derived in the tile SDC. Scan
-# ports get half the cycle; data ports registered at the pin leave the tile
-# 180 ps.
+# ports get half the cycle outside, which the top splits between its outside
+# delay (0.3 ns) and its wire; data ports registered at the pin leave the
+# tile 180 ps.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.6024]

@@ -50,22 +50,25 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Core reset and scan ports in the functional mode: half a core cycle each
-# way, as the SDC gives them
+# Core reset in the functional mode: half a core cycle, as the SDC gives it
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
+# Scan ports in the functional mode. Chains 0 to 63 pass through a tile,
+# which keeps half the core cycle for its part, so the outside gets 0.3 ns
+# and the top's wire the rest of the other half. Chains 64 to 71 stay in the
+# top, and the SDC gives them 0.6 ns, above this floor.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "*"
