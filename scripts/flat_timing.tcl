@@ -495,6 +495,10 @@ proc port_timing {corner source_late source_early} {
       set end [lindex $ends 0]
       emit portcheck $corner $group $check $outside [ps [$end slack]] [get_full_name [get_property $end startpoint]] \
         [get_full_name [get_property $end endpoint]]
+      set handle [open $file a]
+      puts $handle "$group $check at $corner against the outside registers at $outside ps (ideal latency of $virtual).\
+        The check moves this slack to the corner's own figure for those registers, which the summary prints."
+      close $handle
       report_checks $side $virtual -path_delay $path_delay -format full_clock_expanded -digits 2 >> $file
     }
   }
@@ -757,10 +761,16 @@ if {!$alone} {
           fail "$corner has no port $check figure for $group"
         }
         lassign [dict get $results $corner portcheck $group $check] used slack from to
+        # The session's slack, against the outside registers at the
+        # latency it was given, moves by the difference to this corner's
+        # figure. Both are printed, since the session's report shows the
+        # first.
         set sense [expr {($direction eq "input") == ($check eq "hold") ? 1 : -1}]
+        set session_slack $slack
         set slack [expr {$slack + $sense * ($figure($corner) - $used)}]
         puts [format "%-6s %-9s %-6s %10.2f %10.2f" $corner $group $check $figure($corner) $slack]
-        lappend port_paths [format "flat_timing: %s %s %s %8.2f ps  %s -> %s" $corner $group $check $slack $from $to]
+        lappend port_paths [format "flat_timing: %s %s %s %8.2f ps (%.2f ps in the session, outside registers at %.2f ps there)  %s -> %s" \
+          $corner $group $check $slack $session_slack $used $from $to]
         if {$slack < 0} {
           lappend misses [format "port %s %s %s %.2f ps" $check $group $corner $slack]
         }
