@@ -30,8 +30,11 @@ route ends with no violation, the first clean route of the top, and the
 flat clock insertion (579.33 ps at SS) is within 600 ps. Three items
 stay open in the top's sign-off run, each in `signoff/pending` with its
 figure: setup misses by 7.0 ps at SS on two endpoints (hold is met,
-+5.8 ps), because the buffer ECO's setup repair could not run on that
-database; 4 pins are over the slew limit at SS, all scan outputs of the
++5.8 ps): one a scan input of a north-row tile, whose functional budget
+the two levels counted twice (the top's outside delay for the scan ports
+of chains 0 to 63 is now 300 ps, committed for the next run), the other
+the delay search's capture gate enable, which the buffer ECO's setup
+repair could not reach on that database; 4 pins are over the slew limit at SS, all scan outputs of the
 north row's tiles; and the record of sign-off figures is not rewritten
 until a run decides. DRC, LVS, equivalence, the gate-level benches,
 clocks, power and IR pass. The project's flat timing misses setup by
