@@ -28,13 +28,37 @@ proc clock_late_mean {iterms} {
   return [expr {$sum / [llength $iterms]}]
 }
 
-# One delay stage ahead of some loads of one net
-proc clock_delay_stage {loads} {
+# One delay stage ahead of some loads of one net. Its name is kept by
+# group, so that the last one can be taken out again.
+proc clock_delay_stage {loads {group ""}} {
   incr ::clock_delay_count
   lassign [clock_pin_xy [lindex $loads 0]] x y
-  clock_buffer clock_delay_$::clock_delay_count $::clock_delay_master \
-    [[lindex $loads 0] getNet] $loads [expr {$x + 1.0}] $y
+  set name clock_delay_$::clock_delay_count
+  clock_buffer $name $::clock_delay_master [[lindex $loads 0] getNet] $loads [expr {$x + 1.0}] $y
+  if {$group ne ""} {
+    dict lappend ::clock_group_stages $group $name
+  }
 }
+
+# The last stage added ahead of a group's loads is taken out: its loads go
+# back to its input net
+proc clock_delay_remove {group} {
+  set block [ord::get_db_block]
+  set names [dict get $::clock_group_stages $group]
+  set inst [$block findInst [lindex $names end]]
+  dict set ::clock_group_stages $group [lrange $names 0 end-1]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set ::clock_group_stages [dict create]
 
 # Delay stages ahead of each group's loads until the mean slow-corner
 # arrival of its sinks reaches the target. The first stage reads low, as
@@ -55,7 +79,7 @@ proc clock_align {groups target} {
   foreach group $groups {
     lassign $group name loads sinks
     if {[dict get $before $name] < $target - 8.0} {
-      clock_delay_stage $loads
+      clock_delay_stage $loads $name
     }
   }
   set stage_delay [dict create]
@@ -82,9 +106,37 @@ proc clock_align {groups target} {
     foreach group $groups {
       lassign $group name loads sinks
       for {set i 0} {$i < [dict get $count $name]} {incr i} {
-        clock_delay_stage $loads
+        clock_delay_stage $loads $name
       }
     }
+  }
+
+  # The two steps can leave a group a few stages off, most where the first
+  # stage shielded a long net. Up to three passes take stages out where the
+  # mean is above the target by more than half a stage, and add them where
+  # it is below by as much, at the mean delay of the group's stages.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    clock_update
+    set changed 0
+    foreach group $groups {
+      lassign $group name loads sinks
+      set mean [clock_late_mean $sinks]
+      set added [expr {[dict exists $::clock_group_stages $name] ? [llength [dict get $::clock_group_stages $name]] : 0}]
+      set delay [expr {$added > 0 ? max(5.0, ($mean - [dict get $before $name]) / $added) : 15.0}]
+      set stages [expr {int(round(($target - $mean) / $delay))}]
+      if {$stages < 0} {
+        set stages [expr {max($stages, -$added)}]
+        for {set i 0} {$i < -$stages} {incr i} {
+          clock_delay_remove $name
+        }
+      } else {
+        for {set i 0} {$i < min($stages, 10)} {incr i} {
+          clock_delay_stage $loads $name
+        }
+      }
+      incr changed [expr {abs($stages)}]
+    }
+    if {!$changed} break
   }
   clock_update
   foreach group $groups {
@@ -111,10 +163,15 @@ foreach iterm [dict get $groups ungated] {
 # Register taps and tiles
 # ----------------------------------------------------------------------------
 
-# The target is the latest of the tiles' registers and each tap's ungated
-# registers. A tap gets its stages ahead of its buffer.
+# The target is the latest of the tile pins (with the tile's own tree) and
+# of each tap's ungated registers, so that every tile is brought up to the
+# latest one and no group is left early. A tap gets its stages ahead of its
+# buffer.
 set tile_pins [dict get $groups tile]
-set target [clock_late_mean $tile_pins]
+set target 0.0
+foreach iterm $tile_pins {
+  set target [expr {max($target, [clock_late $iterm])}]
+}
 set align {}
 dict for {branch pins} $branches {
   if {![string match core_tap_* $branch]} {
@@ -143,11 +200,64 @@ clock_align $align $target
 # A gated register sees the gate and its gated tree after the point where
 # the gate is tapped. Each gate moves to the net of the register trunk,
 # delay stages or register trees whose arrival, near the gate, best
-# matches the target. A net takes at most four gates, so that no leaf is
-# slowed by their load. The tile branches are left alone. The search gates
+# matches the target. The tile branches are left alone. The search gates
 # drive up to 320 registers through a weak ICGx1, so a gate may move up to
 # 160 um, its wire counted at 0.2 ps/um. The memories' own buffers are left
 # out, since the memories are clocked early on purpose.
+#
+# A gate is not wired to the tree net itself: up to eight gates, each up to
+# 160 um away, put so much wire on a tap's net that every register below it
+# came 60 ps late (a whole tap in the tree of the first run with these
+# moves). A feed buffer (BUFx12) beside the net's driver takes the gates
+# instead, up to two each, and a net takes at most three feeds. Its delay
+# is counted at feed_delay ps in the choice, and the later rounds read it
+# back, since a feed slows as it takes a second gate.
+set ::clock_feed_master BUFx12_ASAP7_75t_L
+set ::clock_feeds [dict create]
+set ::clock_feed_count 0
+set feed_delay 15.0
+proc clock_gate_feed {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_feeds $name]} {
+    foreach {feed loads} [dict get $::clock_feeds $name] {
+      if {$loads < 2} {
+        dict set ::clock_feeds $name $feed [expr {$loads + 1}]
+        return [[ord::get_db_block] findNet $feed]
+      }
+    }
+  }
+  incr ::clock_feed_count
+  lassign [clock_pin_xy [$net getFirstOutput]] x y
+  set output [clock_buffer clock_gate_feed_$::clock_feed_count $::clock_feed_master $net {} [expr {$x + 1.0}] $y]
+  dict set ::clock_feeds $name [$output getName] 1
+  return $output
+}
+proc clock_feed_full {net} {
+  set name [$net getName]
+  if {![dict exists $::clock_feeds $name]} {
+    return 0
+  }
+  set room 0
+  foreach {feed loads} [dict get $::clock_feeds $name] {
+    incr room [expr {2 - $loads}]
+  }
+  return [expr {[dict size [dict get $::clock_feeds $name]] >= 3 && $room == 0}]
+}
+proc clock_feed_release {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_gate_feed_* [[$driver getInst] getName]]} {
+    return
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  dict set ::clock_feeds [$source getName] [$net getName] [expr {[dict get $::clock_feeds [$source getName] [$net getName]] - 1}]
+}
+proc clock_feed_source {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_gate_feed_* [[$driver getInst] getName]]} {
+    return [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
 set tree_nets {}
 set pending [list [[[$block findInst core_trunk_register_spine] findITerm Y] getNet]]
 foreach inst [$block getInsts] {
@@ -192,14 +302,13 @@ proc clock_gated_registers {gate} {
   return $registers
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   clock_update
   set candidates {}
   foreach net $tree_nets {
     set driver [$net getFirstOutput]
     lappend candidates [list $net $driver [get_property [clock_sta_pin $driver] arrival_max_rise]]
   }
-  set used [dict create]
   set moved 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -213,26 +322,44 @@ for {set round 1} {$round <= 2} {incr round} {
     set best_cost 1e30
     foreach candidate $candidates {
       lassign $candidate net driver arrival
-      if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= 4} continue
+      if {[clock_feed_full $net]} continue
       lassign [clock_pin_xy $driver] driver_x driver_y
       lassign [clock_pin_xy $clock_pin] pin_x pin_y
       set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
       if {$distance > 160.0} continue
-      set cost [expr {abs($arrival + 0.2 * $distance - $wanted) + 0.1 * $distance}]
+      set cost [expr {abs($arrival + $feed_delay + 0.2 * $distance - $wanted) + 0.1 * $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $net
       }
     }
-    if {$best ne "" && $best ne [$clock_pin getNet]} {
+    if {$best ne "" && $best ne [clock_feed_source [$clock_pin getNet]]} {
+      clock_feed_release [$clock_pin getNet]
+      set feed [clock_gate_feed $best]
       $clock_pin disconnect
-      $clock_pin connect $best
-      dict incr used [$best getName]
+      $clock_pin connect $feed
       incr moved
       puts [format "clock: round %d %s off by %+.1f ps, moved to %s" $round [$inst getName] $error [$best getName]]
     }
   }
-  puts "clock: round $round moved $moved clock gates"
+  puts "clock: round $round moved $moved clock gates, $::clock_feed_count feed buffers in all"
+}
+
+# A feed that a later round emptied is removed
+foreach inst [$block getInsts] {
+  if {![string match clock_gate_feed_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    puts "clock: [$inst getName] has no gate left, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 
 # ----------------------------------------------------------------------------
