@@ -519,7 +519,10 @@ non-default rules, aiming at 200 ps of insertion. The top builds a placed
 trunk from ``clk`` at the south-edge center up the center channel to the
 spine, along the spine to the four columns, and out to the 16 tile clock pins.
 The top's registers are balanced against the tile registers by the latency in
-the tiles' timing views. Insertion from ``clk`` to any register is at most
+the tiles' timing views: delay stages bring every register tap and every tile
+branch to the arrival of the latest tile pin, the tile's own tree included,
+and each clock gate is joined, through a feed buffer of its own, to the tree
+point whose arrival best matches its gated registers. Insertion from ``clk`` to any register is at most
 600 ps (trunk 300 ps, tile 200 ps, margin 100 ps), with at most 100 ps of
 skew across the hierarchy, both measured flat. The ``axi`` tree is matched to
 the core tree at the crossing registers.
