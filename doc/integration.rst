@@ -245,31 +245,26 @@ with at most 100 ps of skew across the hierarchy, both measured flat. Both
 neighbours balance their clocks to the same 600 ps on the shared lane clock.
 The 600 ps are planned as 300 ps for the top's trunk, 200 ps for the tile's
 own tree and 100 ps of margin (Specification, section 8.1). The SRAM clock
-pins are clocked about 130 ps ahead of the balanced registers at SS (about
-70 ps at FF) to cover the memories' hold, and they are outside both limits.
+pins are clocked ahead of the balanced registers to cover the memories'
+hold, and they are outside both limits: flat, at 390.6 and 410.2 ps at SS
+against a register mean of 497.1 ps, and at 247.0 and 265.1 ps at FF
+against 308.8 ps (top-route-14).
 The measured figures are listed in the following table.
 
 ===================================  ==================================  =================================  ===================
 Item                                 SS                                  FF                                 Source
 ===================================  ==================================  =================================  ===================
 Tile alone, routed, behind BUFx2     139.4 to 171.9 ps, 32 ps skew       78.9 to 100.1 ps, 21 ps skew       tile-route-1
-Top with tiles, placement            459 to 527 ps, 68 ps spread         241 to 284 ps, 43 ps spread        top-route-2
-parasitics, before the 5% derate
-Top with tiles, routed, with the     470.9 to 558.3 ps, 87.4 ps skew     283.5 to 360.4 ps, 77.0 ps skew    top-route-8, ECO of
-5% derate, flat                                                                                             bb1205a, flat timing
-Top with tiles, routed, with the     454.8 to 536.2 ps, 81.4 ps skew     270.1 to 343.7 ps, 73.6 ps skew    top-route-11, flat
+Top with tiles, after the tree,      471.1 to 516.9 ps, 45.8 ps spread   253.6 to 287.6 ps, 34.0 ps spread  top-route-14, tree
+placement parasitics, no derate                                                                             report
+Top with tiles, routed, with the     460.2 to 548.6 ps, 88.5 ps skew     271.1 to 346.0 ps, 74.9 ps skew    top-route-14, flat
 5% derate, flat                                                                                             timing
-Top with tiles, routed, with the     464.5 to 627.7 ps, 163.2 ps skew    285.1 to 421.8 ps, 136.8 ps skew   top-route-12, flat
-5% derate, flat (limits missed)                                                                             timing
 ===================================  ==================================  =================================  ===================
 
-On the placed top both limits are met before the 5% derate (top-route-2).
-On the routed top (top-route-8) both limits are met with the derate once
-its ECO has moved the late taps' clock cells to a faster Vt (commit
-bb1205a): insertion at most 558.3 ps and skew 87.4 ps at SS. Before that
-ECO the delay search's gated registers came in at up to 599.4 ps and the
-skew was 128.6 ps. The tile's clock cells kept their Vt in its recovery, so
-its tree is the one of tile-route-1.
+On the routed top the tiles' registers come at 460.2 to 529.5 ps and the
+top's own at 480.1 to 548.6 ps at SS. The tree brings every register tap
+and tile branch to the latest tile pin and joins each clock gate through a
+feed buffer of its own (Specification, section 8.1).
 
 6.3 Port Registers
 ------------------
@@ -348,32 +343,28 @@ that matches no port or reaches no register fails the check.
 The arrivals at the port registers are listed in the following table, as
 minimum, mean and maximum in ps, each midway between the register's early
 and late arrival. They come from the flat timing of the routed top of
-top-route-12, with both levels' SPEF and the 5% derate.
+top-route-14, with both levels' SPEF and the 5% derate.
 
 =====================================  =========  =======================  =======================
 Ports                                  Registers  SS                       FF
 =====================================  =========  =======================  =======================
-``sample_data``                        448        451.4 / 468.6 / 495.4    277.2 / 292.8 / 317.6
-``decision_data``, ``decision_valid``  129        491.7 / 493.0 / 494.3    316.3 / 317.3 / 318.4
+``sample_data``                        448        451.2 / 465.7 / 488.3    279.9 / 293.1 / 310.6
+``decision_data``, ``decision_valid``  129        490.3 / 492.3 / 494.2    314.7 / 316.9 / 318.6
 =====================================  =========  =======================  =======================
 
-The neighbours' registers are taken at 600 ps at SS and at 377.56 ps at
-FF (the port registers' mean arrival is 474.06 ps at SS and 298.31 ps at
+The neighbours' registers are taken at 600 ps at SS and at 379.57 ps at
+FF (the port registers' mean arrival is 471.68 ps at SS and 298.39 ps at
 FF). Every slack of the check is positive::
 
-    SS     samples   setup      155.65 ps
-    SS     samples   hold       179.16 ps
-    SS     decisions setup      355.46 ps
-    SS     decisions hold       172.05 ps
-    FF     samples   hold       112.29 ps
-    FF     decisions hold        63.19 ps
-
-top-route-11 read 144.06, 204.36, 401.96, 131.47, 116.12 and 39.18 ps.
+    SS     samples   setup      169.23 ps
+    SS     samples   hold       182.53 ps
+    SS     decisions setup      322.17 ps
+    SS     decisions hold       181.09 ps
+    FF     samples   hold       110.38 ps
+    FF     decisions hold        66.23 ps
 
 The decision outputs keep their hold against the neighbours' later edge
-through the padding of section 6.3. top-route-8 read +130.67 ps, +181.05
-ps, +366.21 ps, +147.11 ps, +104.92 ps and +51.23 ps for the same six
-items.
+through the padding of section 6.3.
 
 7.3 Tile
 --------

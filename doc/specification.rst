@@ -529,8 +529,9 @@ the core tree at the crossing registers.
 
 Each SRAM clock pin has a buffer of its own beside the pin, fed from the east
 end of the register trunk. The SRAMs need 50 ps of hold at every input, so
-they are clocked about 130 ps ahead of the balanced registers at SS (about
-70 ps at FF). Their 404 inputs then need no hold buffers, and setup into a
+they are clocked ahead of the balanced registers: the tree aims them 130 ps
+ahead at SS, and the routed top has them 87 to 107 ps ahead of the
+registers' mean at SS and 44 to 62 ps at FF (top-route-14, flat). Their 404 inputs then need no hold buffers, and setup into a
 memory and from its outputs keeps most of the cycle. An SRAM is not a flop,
 so it is outside the insertion and skew limits.
 
