@@ -317,6 +317,21 @@ Figures at placement use placement parasitics and an ideal clock.
      - 4 slew misses at SS; 187.63 mW; flat insertion 579.33 ps, skew
        143.99 ps
      - ``top_route_13.rst``
+   * - top-route-14
+     - both
+     - both levels from an empty build folder: margined tile views, port
+       repeaters before routing, scan budgets split, clock balance to the
+       latest tile pin with gate feed buffers (first start stopped at its
+       global route); two sign-off runs, project checks
+     - +5.09 (SS, sign-off); flat +6.51
+     - 0
+     - +10.24 (FF); flat +1.97 (FF)
+     - 0
+     - 0 router violations; DRC on the GDS (first sign-off run) and LVS
+       pass
+     - no pin over a limit; 187.34 mW; flat insertion 548.62 ps, skew
+       88.45 ps
+     - ``top_route_14.rst``
    * - tile-eco-trial-1
      - ``dfe_tile``
      - trial on a copy of the routed tile: 1,212 hold buffers placed and

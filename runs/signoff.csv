@@ -14,15 +14,15 @@ dfe_tile,wire_length_um,87640.1
 dfe_top,bench_cycles,3000
 dfe_top,bench_latency_cycles,6
 dfe_top,bench_symbols_per_cycle,64
-dfe_top,cell_area_um2,8696.56
+dfe_top,cell_area_um2,9525.9
 dfe_top,core_area_um2,125063
 dfe_top,die_area_um2,126596
 dfe_top,excepted_endpoints,0
 dfe_top,exceptions,2
-dfe_top,hold_slack_ns,-0.011546
+dfe_top,hold_slack_ns,0.010242
 dfe_top,period_ns,1.2047
-dfe_top,power_mw,182.913
-dfe_top,setup_slack_ns,-0.112067
-dfe_top,synth_cells,59809
-dfe_top,timed_endpoints,25514
-dfe_top,wire_length_um,1.18221e+06
+dfe_top,power_mw,187.345
+dfe_top,setup_slack_ns,0.005089
+dfe_top,synth_cells,58205
+dfe_top,timed_endpoints,27908
+dfe_top,wire_length_um,1.20386e+06

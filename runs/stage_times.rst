@@ -278,3 +278,37 @@ Project checks                         3 jobs   3 min 39 s
 The detailed route took 64 min 21 s of its stage at 27.8 GB peak and
 ended with no violation after 14 iterations, so the route repair round
 took 2 s.
+
+10. Clean Build on a New Machine (top-route-14)
+===============================================
+
+top-route-14 built both levels from an empty build folder on a new
+machine of the same kind, from the stamps' and logs' file times and the
+flow's own time files. The top's first start was stopped in its global
+route after the clock balance was changed (``runs/top_route_14.rst``,
+section 2); the times below are its second start, from the placement.
+
+=====================================  =======  ==========
+Stage                                  Threads  Wall time
+=====================================  =======  ==========
+Tile to its views                      8        27 min
+Tile's sign-off run, beside the top    4        about 9 min
+Top synthesis                          8        2 min 24 s
+Top floorplan                          8        2 min 14 s
+Top placement                          8        8 min 59 s
+Top clock tree and repair              8        7 min 52 s
+Global route and its repair            14       24 min 38 s
+Detailed route, 10 iterations, fill    14       55 min 27 s
+Vt-swap ECO                            8        3 min 31 s
+Buffer ECO (hold repair and route)     14       24 min 15 s
+Vt recovery                            8        4 min 33 s
+Final report, GDS and picture          8        5 min 50 s
+Sign-off run, every check              12       about 31 min
+Project checks beside it               1 job    12 min 41 s
+=====================================  =======  ==========
+
+The top took 2 h 07 min from its placement to its GDS (2 h 20 min from
+synthesis), and the whole from an empty build folder to the end of the
+top's sign-off run about 4 hours, with the stopped first start and the
+three scratch trials of the clock balance (8 minutes each, 4 threads)
+inside it.

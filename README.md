@@ -9,7 +9,7 @@ Sign-sign LMS adapts every weight, and a delay search moves idle floating taps
 onto the strongest reflections. It is hardened on ASAP7 as 16 identical
 `dfe_tile` partitions and a `dfe_top` level with two SRAMs.
 
-![dfe_top routed (top-route-13): 16 tiles, the spine between rows 1 and 2, both SRAMs in the east band, signals on M2 to M7](runs/pictures/dfe_top_route13.png)
+![dfe_top routed (top-route-14): 16 tiles, the spine between rows 1 and 2, both SRAMs in the east band, signals on M2 to M7](runs/pictures/dfe_top_route14.png)
 
 ## Status
 
@@ -20,38 +20,25 @@ level that it steers, and the coefficient broadcast is held once for each
 tile column. The tile is routed with its signal pins on M5, its leakage
 recovered by Vt swap, and signs off on its own: `signoff run
 signoff/dfe_tile.toml` gives SIGNOFF PASS with 28 checks, rebuilt to the
-same figures and byte-equal views in top-route-12.
+same figures in top-route-14.
 
-top-route-13 (`runs/top_route_13.rst`, run record at 3f56176) built the
-top again from its placement with the outer tile rows clocked from
-trunks along their row channels and with obstructions on M2 to M6 along
-every tile's west and east edges from the global route on. Its detailed
-route ends with no violation, the first clean route of the top, and the
-flat clock insertion (579.33 ps at SS) is within 600 ps. Three items
-stay open in the top's sign-off run, each in `signoff/pending` with its
-figure: setup misses by 7.0 ps at SS on two endpoints (hold is met,
-+5.8 ps): one a scan input of a north-row tile, whose functional budget
-the two levels counted twice (the top's outside delay for the scan ports
-of chains 0 to 63 is now 300 ps, committed for the next run), the other
-the delay search's capture gate enable, which the buffer ECO's setup
-repair could not reach on that database; 4 pins are over the slew limit at SS, all scan outputs of the
-north row's tiles; and the record of sign-off figures is not rewritten
-until a run decides. DRC, LVS, equivalence, the gate-level benches,
-clocks, power and IR pass. The project's flat timing misses setup by
-53.14 ps at SS on the loop paths into the tiles, hold by 6.08 ps, and
-the 100 ps skew limit (143.99 ps at SS), since the top's own registers
-come up to 70 ps after the tiles'. The tile's Liberty views were found
-about 40 ps optimistic against flat timing (zero input slew and no OCV
-in `write_timing_model`); slew-indexed, derated views (commit 6177713)
-and repeaters on long scan outputs before routing (6d87974) are
-committed for the next top run and have not yet been run through it. The
-design as a whole is therefore **not signed off**, and no release is
-tagged.
+top-route-14 (`runs/top_route_14.rst`) built both levels from an empty
+build folder with the tile's slew-indexed, derated Liberty views, repeaters
+on long scan outputs before routing, the functional scan budget of chains
+0 to 63 split between the levels (the top's outside delay for those ports
+is 300 ps, Integration Notes, section 7.3), and a clock balance that
+brings every tap and tile to the latest tile pin and joins clock gates
+through feed buffers. Its detailed route and the buffer ECO's route end
+with no violation. The top's first sign-off run failed only on three rows of `signoff/pending` that had nothing left to hold (slack, electrical, record); with them removed, a second run on the same database has passed every check but the DRC deck, which had not ended when this was written, so the design is **not yet signed off** and no release is tagged. Setup is met by
++5.09 ps at SS and hold by +10.24 ps at FF, with no pin over a limit. The
+project's checks pass, flat timing among them: setup +6.51 ps at SS, hold
++1.97 ps at FF, insertion at most 548.62 ps and skew 88.45 ps at SS
+(74.85 ps at FF).
 
 The buffer ECO stage on the routed top (`flow/common/eco_buffer.tcl`)
-now mends only what the Vt ECO leaves: run at the margins of
-top-route-11 it took setup from +5.7 to -130.9 ps in its own route
-(top-route-12, run 1), as it had from -84.4 to -117.0 ps in top-route-11.
+mends only what the Vt ECO leaves: its setup repair is off
+(`BUFFER_SETUP_REPAIR = 0`), since run at the margins of top-route-11 it
+took setup from +5.7 to -130.9 ps in its own route (top-route-12, run 1).
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
@@ -68,7 +55,7 @@ estimates.
 | Mutants caught, all / control | 85% / 70% | tile 30 of 30 / 20 of 20; top 30 of 30 / 18 of 20, and both survivors proved equivalent by k-induction | `signoff --only mutants`, `make mutant-proof` | ba3d2b7 |
 | Line and branch coverage | 90% | tile 100% / 100%; top 100% / 99.4% | `signoff --only coverage` | ba3d2b7 |
 | `FFE_TAPS` | 5 to 8, nearest 22,000 tile cells | 8 (19,643 cells, 11% under) | tile-synth-taps | 287d7fa |
-| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 28 checks, signal pins on M5; rebuilt to the same figures and byte-equal LEF and SS view | top-route-12 | 33f0178 |
+| Tile sign-off, recovered Vt | SIGNOFF PASS | SIGNOFF PASS, 28 checks, signal pins on M5; rebuilt from an empty build folder to the same figures | top-route-14 | 855b920 |
 | Tile setup and hold, routed, SS and FF | met | setup +5.3 ps (SS), hold +5.9 ps (FF); +8.1 ps setup before recovery | tile-pins-1 | 0cd9b2f |
 | Tile clock insertion | 200 ps share of 600 ps | 139 to 172 ps at SS, 32 ps skew | tile-route-1 | aeca662 |
 | Tile outline | square within 10% at 58% | 69.714 x 66.150 um, 5.4% off square, 59.7% routed | tile-route-1 | aeca662 |
@@ -77,17 +64,17 @@ estimates.
 | Tile static IR drop | 1% of the 3% | 0.28% | tile-route-1 | aeca662 |
 | Top outline | square within 10% | 347.058 x 364.770 um, 5.1% off square | top-route-2 | d330af6 |
 | Top cells | estimate 20,000, sign-off bound 60,000 | 53,648 logic cells and 4,584 registers in the sign-off size check (buffers and ties aside), after the select and coefficient copies; 57,854 at top-synth-1 (specification, section 10.1) | top-route-12 | cdc9a48 |
-| Top global-route overflow | 0 | 0 after the tree, at pass 14 of the router's 30 (4 left after pass 10, where the stage stopped with 10 passes) | top-route-12 | 819d0c1 |
+| Top global-route overflow | 0 | 0 after the tree, after 8 of the router's 30 extra passes (3 min 15 s) | top-route-14 | 855b920 |
 | Top setup and hold after the tree, placement parasitics | met | setup +5.1 ps, hold +9.9 ps, TNS 0, 2,012 hold buffers | top-route-2 | 442890d |
-| Top detailed route | no violation, signals on M2 to M7 | 0 after 14 iterations of the flow's route and 0 after the buffer ECO's route; no signal wire on M8; DRC on the GDS (sign-off) and LVS pass | top-route-13 | 3f56176 |
-| Top setup and hold, routed, SS and FF | met | setup -7.0 ps at SS (2 of 13,714 endpoints), hold +5.8 ps at FF; flat timing -53.14 ps setup at SS, -6.08 ps hold at SS and -5.45 ps at FF; flat insertion 579.33 ps, skew 143.99 ps at SS | top-route-13 | 3f56176 |
-| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 2 met on the routed top through the tile's view (worst +5.1 ps in the first ECO run's sign-off, -113.8 ps in top-route-11), -34.27 ps flat into tile 3's tap-index registers; cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-12, tile-recover-1 | cdc9a48, 5c6d496 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | missed: insertion 627.71 ps at SS at tile 11's registers, core skew 163.16 ps at SS and 136.77 ps at FF (`make flat-timing`); top-route-11 had 536.19 ps and 81.36 ps | top-route-12 | cdc9a48 |
-| Port timing against the neighbours' 600 ps | met | samples setup +155.65 ps at SS, hold +112.29 ps at FF; decisions setup +355.46 ps at SS, hold +63.19 ps at FF; port registers at 474.06 ps (SS) and 298.31 ps (FF) (`make flat-timing`) | top-route-12 | cdc9a48 |
-| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 9.8%, RVT 83.4%, SLVT 6.8% (before: 18.9%, 54.9%, 26.3%); 192.5 to 68.6 uW in the top's cells (TT), macros 257.8 uW; setup met, hold -2.4 ps at FF | top-route-12 | cdc9a48 |
-| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (among them DRC, LVS, clocks, equivalence, RTL, gate-level benches, power 187.43 mW, IR, levels, goals); routing fails on 7 router violations (listed in `signoff/pending` since); slack (hold -2.4 ps), electrical (7 slew misses at SS) and record are open | top-route-12 | cdc9a48 |
+| Top detailed route | no violation, signals on M2 to M7 | 0 after 10 iterations of the flow's route and 0 after the buffer ECO's route; no signal wire on M8; DRC on the GDS (sign-off) and LVS pass | top-route-14 | 855b920 |
+| Top setup and hold, routed, SS and FF | met | sign-off: setup +5.09 ps at SS, hold +10.24 ps at FF, both modes; flat timing: setup +6.51 ps at SS, hold +17.55 ps at SS and +1.97 ps at FF | top-route-14 | 855b920 |
+| Loop cycles 1 to 3 | met, exactly 3 registers | 3 register stages (`make loop-registers`); cycle 1 +5.09 ps at sign-off (tile 4's `cand_decision` into `decision_q`); cycle 2 +8.93 ps flat into tile 3's tap-index registers; cycle 3 inside the tile +4.6 ps (tile-recover-1) | top-route-14, tile-recover-1 | 855b920, 5c6d496 |
+| Clock insertion and skew, flat | 600 ps, 100 ps | met: insertion at most 548.62 ps at SS; core skew 88.45 ps at SS and 74.85 ps at FF (`make flat-timing`) | top-route-14 | 855b920 |
+| Port timing against the neighbours' 600 ps | met | samples setup +169.23 ps at SS, hold +110.38 ps at FF; decisions setup +322.17 ps at SS, hold +66.23 ps at FF; port registers at 471.68 ps (SS) and 298.39 ps (FF) (`make flat-timing`) | top-route-14 | 855b920 |
+| Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 9.6%, RVT 83.5%, SLVT 6.9% (before: 18.5%, 55.0%, 26.4%); 190.9 to 67.3 uW in the top's cells (TT), macros 257.8 uW; setup and hold met at sign-off | top-route-14 | 855b920 |
+| Top sign-off checks on a routed top | SIGNOFF PASS | first run SIGNOFF FAIL only on three stale pending rows (slack, electrical, record), 27 checks pass, DRC and LVS among them, power 187.34 mW; second run, rows removed: every check passed but DRC, still running | top-route-14 | 855b920 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
-| Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-12 | cdc9a48 |
+| Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-14 | 855b920 |
 
 ## Tools
 
