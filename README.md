@@ -39,6 +39,10 @@ The buffer ECO stage on the routed top (`flow/common/eco_buffer.tcl`)
 mends only what the Vt ECO leaves: its setup repair is off
 (`BUFFER_SETUP_REPAIR = 0`), since run at the margins of top-route-11 it
 took setup from +5.7 to -130.9 ps in its own route (top-route-12, run 1).
+Its list of nets whose wires are cut before its route
+(`TOP_BUFFER_CUT_NETS`, empty by default) was needed in top-route-13, at
+commit 3f56176, with `net29449` after a DRT-1231 stop; top-route-14 needed
+none, and the list stays in the flow for such a stop.
 
 The targets are listed against the measured results below. Each figure names
 the run that made it and the commit of the flow that ran;
