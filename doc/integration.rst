@@ -14,13 +14,10 @@ integration places ``dfe_top`` alone. The tiles are inside its GDS, and
 their own views are handed off as well, for flat timing and for analysis
 of the hierarchy.
 
-The tile is routed, recovered to its Vt mix and signs off on its own
-(tile-pins-1, rebuilt unchanged in top-route-12). The top is routed,
-recovered and streamed to GDS, and its views are written (top-route-12),
-but its sign-off run leaves items open: hold -2.4 ps at FF on one scan
-input, 7 slew misses at SS and 7 router violations at tile edges (setup is
-met, +5.0 ps at SS), and its flat timing misses the clock insertion and
-skew limits at tile 11, so the design as a whole is not signed off. Top figures rest on the tile's abstract and Liberty views
+The tile is routed, recovered to its Vt mix and signs off on its own. The
+top is routed, recovered, streamed to GDS and signs off (SIGNOFF PASS,
+top-route-14), with its flat timing across both levels met: setup, hold,
+clock insertion and skew. Top figures rest on the tile's abstract and Liberty views
 and on the SRAMs' typical-only models, so they are estimates. Figures from
 earlier runs name their run; where a figure of the routed top is needed
 and does not exist yet, the run that will supply it is named.
@@ -317,11 +314,10 @@ to the decision pins is 6 cycles against a limit of 9, and the block takes
 one vector in every cycle without a stall (Specification, sections 1 and
 4.1). ``decision_data`` is 0 while ``decision_valid`` is 0.
 
-The placed top had a setup slack of -22.9 ps at SS, on loop cycle 1. After
-the clock tree and its repair, setup was +5.1 ps and hold +9.9 ps with
-placement parasitics, and after the repair on global-route parasitics
-setup was -23.8 ps and hold +9.8 ps (top-route-2). The
-routed port timing in both modes will come from the top's sign-off run.
+In the top's sign-off run of top-route-14 every port meets setup and hold
+in both modes at SS and FF; the worst port slack in mode ``func`` is an
+output hold of +36.4 ps at FF (``scan_out[44]``) and an output setup of
++180.7 ps at SS (``scan_out[67]``).
 
 7.2 Neighbours' Clock
 ---------------------
@@ -502,25 +498,20 @@ Tile                    Top                     Contents
 ``vt_report.txt``       ``vt_report.txt``       Vt shares and TT leakage of the final database
 ======================  ======================  ==========================================================
 
-``make handoff`` completed on the databases of tile-pins-1 and of
-top-route-8 after its ECO with clock cells (commit bb1205a). That is not a
-release run, and the top is not signed off (section 7.1 and the README),
-so these files are for trial integration only. The tile's Vt report reads
-LVT 8.6%, RVT 86.2% and SLVT 5.2%, with 15.8 uW of leakage at TT; the
-top's LVT 9.0%, RVT 80.9% and SLVT 10.0%, with 212.8 uW before recovery
-and 95.1 uW after in the top's own cells. The top's Liberty views rest on
-the SRAMs' typical-only models.
+``make handoff`` completed on the databases of top-route-14, whose tile
+and top both sign off. That is not a release run (the README), so these
+files are for trial integration until the release. The tile's Vt report
+reads LVT 8.6%, RVT 86.2% and SLVT 5.2%, with 15.8 uW of leakage at TT;
+the top's LVT 9.6%, RVT 83.5% and SLVT 6.9%, with 190.9 uW before
+recovery and 67.3 uW after in the top's own cells. The top's Liberty
+views rest on the SRAMs' typical-only models.
 
-The tile's Liberty views give each input a scalar setup and hold
-constraint and no ``max_transition``. Timed through them, the top passes
-paths whose nets reach a tile pin with a transition of up to 2.3 ns, which
-the tile's own input buffers turn into about 1 ns of delay: on the routed
-top the flat analysis reads such a path at -271.95 ps where the
-Liberty-based timing reads no endpoint worse than -112.1 ps (top-route-8).
-Until the views carry a transition limit, chip timing must either hold
-every tile input to 320 ps (``set_max_transition``) or time the block
-flat. The top's own SDCs do the first since commit 32f471c
-(``set_max_transition 320 [current_design]``), so that the top's flow
-repairs the nets into the tile pins and its sign-off judges them; the
-hand-off files above were built before that change. A flat analysis reads the top's netlist and SPEF with the tile's
+The tile's Liberty views give each data input its setup and hold as
+tables over the pin's transition, from 0 to 320 ps, timed with the SDC's
+5% derates, derate the clock-to-output and clock-tree arcs, and limit the
+data pins to 320 ps and the clock pin to 40 ps of transition
+(``flow/dfe_tile/view_margins.tcl``, run after ``write_timing_model``). The
+top's own SDCs also set ``set_max_transition 320 [current_design]``, so
+that the top's flow repairs the nets into the tile pins and its sign-off
+judges them. A flat analysis reads the top's netlist and SPEF with the tile's
 netlist and SPEF for each of the 16 tile instances (``make flat-timing``).

@@ -135,8 +135,21 @@ were taken out of ``signoff/pending``, and a second sign-off run on the
 same database (``--out`` a scratch folder, 4 cores, ``--record``) started
 at once beside the first's end.
 
-The second run had passed every check but the DRC deck when this record
-was written; its DRC was still running.
+The second run (4 cores, 1 h 19 min, its DRC deck 78 min of it) read the
+emptied rows::
+
+    SIGNOFF PASS dfe_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    figures: ... synth_cells=58205 ... cell_area_um2=9525.9
+    wire_length_um=1.2039e+06 power_mw=187.34 period_ns=1.2047
+    setup_slack_ns=0.005089 hold_slack_ns=0.010242 timed_endpoints=27908
+    exceptions=2 excepted_endpoints=0
+
+with the same figures as the first, written again to ``runs/signoff.csv``
+(record is not applicable in a run that writes it). With the tile's
+SIGNOFF PASS (section 1) and the project checks (section 6), both levels
+sign off at the recovered Vt mix, and the last row of ``signoff/pending``
+(``vt_recovery``) was taken out.
 
 6. Project Checks
 =================
@@ -180,6 +193,8 @@ sign-off report it reads was still being written; ``ir-sum`` and
 ``make ir-sum`` (VDD 0.944%, VSS 0.975%, each at most 3.0%) and ``make
 mutant-proof`` (both surviving control mutants equal to the original at
 every output) pass. The row ``flat_timing`` was taken out of
-``signoff/pending``.
+``signoff/pending``. ``make handoff`` wrote both levels' files from this
+run's final databases in 2 min 42 s. No release run (``make signoff``
+from a clean checkout and ``signoff run --release``) was made.
 
 .. image:: pictures/dfe_top_route14.png

@@ -29,7 +29,7 @@ on long scan outputs before routing, the functional scan budget of chains
 is 300 ps, Integration Notes, section 7.3), and a clock balance that
 brings every tap and tile to the latest tile pin and joins clock gates
 through feed buffers. Its detailed route and the buffer ECO's route end
-with no violation. The top's first sign-off run failed only on three rows of `signoff/pending` that had nothing left to hold (slack, electrical, record); with them removed, a second run on the same database has passed every check but the DRC deck, which had not ended when this was written, so the design is **not yet signed off** and no release is tagged. Setup is met by
+with no violation. The top's first sign-off run failed only on three rows of `signoff/pending` that had nothing left to hold (slack, electrical, record); with them removed, the second run on the same database (`signoff run signoff/dfe_top.toml --record`) gives **SIGNOFF PASS** with 29 checks, DRC and LVS among them, so both levels sign off at the recovered Vt mix and `signoff/pending` is empty. No release is tagged: the release run (`make signoff` from a clean checkout, then `signoff run --release`) has not been run. Setup is met by
 +5.09 ps at SS and hold by +10.24 ps at FF, with no pin over a limit. The
 project's checks pass, flat timing among them: setup +6.51 ps at SS, hold
 +1.97 ps at FF, insertion at most 548.62 ps and skew 88.45 ps at SS
@@ -76,7 +76,7 @@ estimates.
 | Clock insertion and skew, flat | 600 ps, 100 ps | met: insertion at most 548.62 ps at SS; core skew 88.45 ps at SS and 74.85 ps at FF (`make flat-timing`) | top-route-14 | 855b920 |
 | Port timing against the neighbours' 600 ps | met | samples setup +169.23 ps at SS, hold +110.38 ps at FF; decisions setup +322.17 ps at SS, hold +66.23 ps at FF; port registers at 471.68 ps (SS) and 298.39 ps (FF) (`make flat-timing`) | top-route-14 | 855b920 |
 | Top Vt mix and TT leakage | SLVT at most 35%, RVT at least 30% | after recovery LVT 9.6%, RVT 83.5%, SLVT 6.9% (before: 18.5%, 55.0%, 26.4%); 190.9 to 67.3 uW in the top's cells (TT), macros 257.8 uW; setup and hold met at sign-off | top-route-14 | 855b920 |
-| Top sign-off checks on a routed top | SIGNOFF PASS | first run SIGNOFF FAIL only on three stale pending rows (slack, electrical, record), 27 checks pass, DRC and LVS among them, power 187.34 mW; second run, rows removed: every check passed but DRC, still running | top-route-14 | 855b920 |
+| Top sign-off checks on a routed top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, equivalence, gate-level benches, slack, electrical, clocks, power 187.34 mW, IR, levels, goals among them), after a first run that failed only on three stale pending rows | top-route-14 | 855b920 |
 | Early sign-off (constraints, exceptions, taps) | SIGNOFF PARTIAL with no failure | tile and top pass in CI | `signoff run --early` | ba3d2b7 |
 | Top static IR drop | 2% of the 3% | VDD 0.668%, VSS 0.687%, every M9 pin shape an ideal source (no bump sites named); with the tile 0.944% and 0.975% (`make ir-sum`) | top-route-14 | 855b920 |
 
